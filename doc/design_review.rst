@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who reported only faults that they could show
+with a failing case. A second reading of the plan later found four more cases
+(R2-1 to R2-4). Each row names the test or run that covers it. Bench runs are
+named by their plusargs (``test=NAME``), and their status is in
+``tb/pending`` and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A member bitmap written after reachability has settled is never
+       folded, because nothing is dirty. A sweep that reads the row between
+       the two half writes folds a torn bitmap.
+     - The low half is staged and the high half commits it. The commit writes
+       the member SRAM and refolds the group, and the access is acknowledged
+       after the flip.
+     - ``test=members``
+   * - DR-2
+     - high
+     - A link going down one cycle after a repair started waits for the
+       running sweep and is repaired about 1,560 cycles later. One pending
+       write that loses half its cycles doubles a sweep.
+     - New marks join the running sweep as a sweep message that starts a full
+       lap. Each SRAM of a pair has its own pending-write slot.
+     - ``test=flap``, ``test=workload``
+   * - DR-3
+     - medium
+     - A mask accepted during a pass flips its epoch after the pass read the
+       old copy, and nothing triggers another pass.
+     - The epoch flip triggers the pass, and a trigger during a pass sets a
+       pending pass.
+     - ``test=reach``
+   * - DR-4
+     - medium
+     - A core reset alone with links trained sees a link change during the
+       post-reset clear, and sweeps stale rows.
+     - Change detection, intake and the update channel wait for every clear,
+       then one pass runs. A slice ignores sweep messages before its clear
+       ends.
+     - ``test=core_reset``, ``scripts/four_state.sh``
+   * - DR-5
+     - medium
+     - One version read port shared by lookups, the sweep and read-back makes
+       slice latency vary, so two untagged responses meet at one port.
+     - Separate read ports for lookups and for the sweep and read-back.
+       Nothing stalls the lookup pipeline.
+     - ``test=workload`` (exact latency and order during a full sweep)
+   * - DR-6
+     - high
+     - Four ports hammering one SRAM starve a read-back of that SRAM, so
+       ``reg_ack`` never comes, and a ``cfg_rst_n`` then pairs a stale
+       acknowledge with the next access.
+     - Read-back losses count into ``lk_hold``. The core captures address and
+       data at the synchronized request. The front end raises a request after
+       its reset only once the core's acknowledge is low.
+     - ``test=contention``, ``test=cfg_reset``
+   * - DR-7
+     - high
+     - A core reset clears the acknowledge and read data before the
+       ``cfg_clk`` side samples them, and a member write just after reset is
+       zeroed by the clear.
+     - Acknowledge and data clear only after the request falls, the core waits
+       to see the request low after reset, ``acc_ready`` stays low until the
+       clear ends, and a core-in-reset flag holds the front end.
+     - ``test=core_reset``, ``test=both_resets``
+   * - DR-8
+     - high
+     - With synchronous resets behind a synchronizer, ready outputs stay high
+       for up to three edges after ``core_rst_n`` falls.
+     - Every ready output is gated by the synchronized reset, which asserts
+       at once.
+     - ``test=core_reset`` (valid held on every port at each reset phase)
+   * - DR-9
+     - high
+     - At about 3.7 W/mm2 with point feeds, the top's drop is about 4%, over
+       its 2% share.
+     - Feeds spread over 16 um bump pads on a 40 um pitch, and M8 and M9
+       straps sized from the 2% share at 5.6 W/mm2.
+     - ``signoff`` ir on the floorplanned top (not run yet)
+   * - DR-10
+     - medium
+     - A 50 ps early SRAM clock built from tree buffers shrinks to about
+       25 ps at FF and leaves no hold margin on the SRAM pins.
+     - An early arrival of at least 45 ps at FF, with registers driving the
+       SRAM pins directly. Rev A reports FF hold on SRAM pins at 10 ps too.
+     - FF hold report on every SRAM pin after the clock tree (not run yet)
+   * - R2-1
+     - high
+     - A sweep extend sent to a slice that has already finished its lap is
+       ignored, so that slice's groups keep the dead link while ``irq``
+       reports the repair done.
+     - Start and extend are one message: the slice ORs in the marks and runs
+       a full lap whether idle or sweeping. The top ignores ``sweep_busy``
+       for the message's round trip.
+     - ``test=second_fault``
+   * - R2-2
+     - high
+     - A refold right behind a sweep of the same group reads the old version,
+       targets the bank that the sweep is about to make active, and flips the
+       group back to the set from before the repair.
+     - A write's bank is resolved when it is made, from the version bit with
+       the pending flip bypassed, and a fold waits while its slot is full.
+     - ``test=members`` (both orders)
+   * - R2-3
+     - medium
+     - Both pending-write slots can write on one edge, but the version array
+       took one flip per cycle.
+     - The version array is split by index bit 0, with one flip per half per
+       cycle, and the lookup bypass compares with both.
+     - ``test=workload``, ``test=members``
+   * - R2-4
+     - high
+     - A core reset during a register access either hangs the port or
+       replays the access without its staged low half.
+     - The front end withdraws its request on the core-in-reset flag and ends
+       the access with ``reg_ack`` and an aborted result. It never replays,
+       and takes a new access only after ``reg_req`` falls.
+     - ``test=core_reset``

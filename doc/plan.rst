@@ -1,0 +1,384 @@
+Seaboard-MTR design plan
+========================
+
+Seaboard-MTR is the multicast tree repair engine of a 128-link cell-switch
+fabric element. It holds the output-link set of each of 2,048 multicast groups
+and rewrites those sets after a link fault or a reachability change, while the
+replication pipeline keeps looking them up at four lookups per cycle. The top
+``mtr_top`` picks one fabric link for each of 64 destinations. Four copies of
+the repair slice ``mtr_slice`` hold 512 groups each, fold the members' picks
+into 128-bit link sets and serve lookups. The design runs at 1.125 GHz
+(``core_clk``, 889 ps) on ASAP7, with a 100 MHz register clock ``cfg_clk``.
+
+This page is the specification of the block's structure, floorplan, clocking
+and budgets. What is seen at the ports and registers is in
+:doc:`interface`, and the findings of the plan's review are in
+:doc:`design_review`. Figures marked *estimate* rest on the typical-only
+fakeram timing views or on cell counts before synthesis. Measured figures are
+in ``runs/`` with the run that gave each.
+
+Operation
+---------
+
+A repair runs in four steps:
+
+1. A change of ``link_up``, or the epoch flip that makes a new reachability
+   mask live, triggers a recompute pass in ``mtr_select``. The pass reads each
+   destination's live mask (two 64-bit rows), keeps the current pick if that
+   link still survives, and otherwise takes the first surviving link at or
+   after the destination's rotating start. Changed picks go to every slice on
+   the ordered update channel, and the destinations whose pick or reachable
+   state changed are marked dirty.
+2. When the pass ends with dirty marks, ``mtr_repair_ctrl`` sends the dirty
+   vector on the same channel as a sweep message and clears its marks.
+3. Each slice ORs the vector into its sweep vector and runs one full lap of
+   its 512 groups from where it stands. A group with a dirty member is folded
+   into a new set, written to the bank that is not active, and its version
+   bit flips at the edge of that write.
+4. The repair ends when no pass is running or pending, no mark is left, and
+   every slice has finished its lap with all writes made. ``repair_done`` is
+   then set, and ``irq`` rises if enabled.
+
+Lookups take priority over the sweep at every SRAM port, so their latency is
+fixed. A member-bitmap write from software goes through the same fold path as
+a one-group refold and is acknowledged after its flip.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``mtr_lookup_ingress``
+     - two-entry skid buffer per port, registered ``lk_req_ready``
+   * - top
+     - ``mtr_req_xbar``
+     - 4x4 request crossbar, round-robin per slice, honours ``lk_hold``
+   * - top
+     - ``mtr_rsp_xbar``
+     - 4x4 response crossbar and port output registers, steered by the port tag
+   * - top
+     - ``mtr_reach_intake``
+     - intake handshake, mask writes to the copy that is not live, epoch bits
+   * - top
+     - ``mtr_select``
+     - recompute pass, pick table, rotating starts, dirty marks
+   * - top
+     - ``mtr_repair_ctrl``
+     - update channel, sweep messages, repair done, cycle counter, interrupt
+   * - top
+     - ``mtr_regs``, ``mtr_reg_cdc``
+     - core-side registers, ``cfg_clk`` front end and handshake synchronizers
+   * - slice
+     - ``mtr_slice_lookup``
+     - request register, version read with flip bypass, bank select, response
+   * - slice
+     - ``mtr_version_array``
+     - 512 version bits in two halves by index bit 0, one flip per half per
+       cycle
+   * - slice
+     - ``mtr_pick_shadow``
+     - the slice's copy of the 64 picks
+   * - slice
+     - ``mtr_sweep``
+     - lap sequencer, member reads, skip test, pending-write slots, register
+       accesses, post-reset clear
+   * - slice
+     - ``mtr_fold``
+     - ``FOLD_WIDTH`` members to a 128-bit set
+   * - both
+     - wrappers
+     - ``mtr_sram_256x128``, ``mtr_sram_256x64``, ``mtr_sram_128x64``,
+       ``mtr_clock_gate``, ``mtr_sync``, ``mtr_reset_sync``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Words x bits
+     - Level
+     - Count
+     - Contents
+   * - ``fakeram_256x128``
+     - 256 x 128
+     - slice
+     - 4 per slice
+     - link sets: A0, A1, B0, B1 (bank, then index bit 0)
+   * - ``fakeram_256x64``
+     - 256 x 64
+     - slice
+     - 2 per slice
+     - member bitmaps M0, M1 by index bit 0
+   * - ``fakeram7_128x64``
+     - 128 x 64
+     - top
+     - 2
+     - reachability masks, one copy per epoch, row ``{destination, half}``
+
+That is 26 SRAMs. The macros are single-port, have no write mask and hold read
+data for one cycle, so every read is captured in a register. Their address,
+data and enable pins are driven straight from registers, because their clock
+arrives early (see `Clocking`_). ``fakeram7_128x64`` ships no simulation model,
+so ``macros/fakeram7_128x64.sv`` provides one.
+
+Pipelines
+---------
+
+Lookup
+~~~~~~
+
+A lookup accepted in cycle ``c`` passes these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work in the cycle before it
+   * - ``c``
+     - ingress skid buffer
+     - handshake
+   * - ``c + 1``
+     - crossbar register (top, west end of the spine)
+     - round-robin grant per slice
+   * - ``c + 2``
+     - slice input register
+     - spine wire to the slice pins
+   * - ``c + 3``
+     - SRAM port registers (slice)
+     - version read with bypass, bank select, port arbitration
+   * - ``c + 4``
+     - the SRAM itself
+     - SRAM address set-up
+   * - ``c + 5``
+     - slice response register
+     - SRAM read (218 ps typical, 240 ps derated)
+   * - ``c + 6``
+     - port output register (top, west column)
+     - spine wire and response crossbar
+
+The response is at the top's ports in cycle ``c + 7``, one below the limit of
+8. The slice is never stalled, so each port's responses stay in order without
+a tag, and a port can receive at most one response per cycle.
+
+Repair
+~~~~~~
+
+Budget from a ``link_up`` change with the engine idle, every lookup port busy
+on evenly spread groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at ``FOLD_WIDTH`` = 64
+     - at 32
+   * - link state register and change detect
+     - 2
+     - 2
+   * - recompute pass: 64 destinations x 2 mask reads, plus pipeline
+     - 135
+     - 135
+   * - update channel and sweep message to the slices
+     - 4
+     - 4
+   * - sweep lap of 512 groups
+     - 512
+     - 1,024
+   * - writes lost to lookups (a slot stalls only when both of its cycles are
+       lost, about one group in four)
+     - 130
+     - 130
+   * - write drain, done and interrupt
+     - 10
+     - 10
+   * - total from an idle engine
+     - about 790
+     - about 1,300
+   * - a change during a pass waits for it
+     - +135
+     - +135
+   * - worst total, against the limit
+     - about 925 (limit 1,400)
+     - about 1,440 (limit 2,600)
+
+A second change during a sweep restarts a full lap in every slice through the
+sweep message, so the bound from that change is the same as from an idle
+engine plus one pass.
+
+Sizes
+-----
+
+Cells are counted after synthesis with scan. The plan is 22,000 cells per
+slice and 15,000 of the top's own, 103,000 placed in all. The specification's
+ceilings are twice these (44,000 and 30,000). ``FOLD_WIDTH`` moves the slice
+most: the fold is about 13,000 cells at 64 and about half at 32. The chosen
+value and the counts that decided it are in ``runs/sizing.rst``.
+
+Slice area, derived at 47% starting utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - six macros: 4 x 16.72 x 84 um plus 2 x 16.72 x 42 um
+     - 7,022 um2
+   * - standard cells, 22,000 at about 0.114 um2 each with scan (*estimate*)
+     - 2,500 um2
+   * - core area less macros at 47%
+     - 5,330 um2
+   * - core area
+     - 12,350 um2, 130 x 95 um
+
+The macro row is 5 x 16.72 = 83.6 um wide and 84 um tall, so 46 um of the
+width is left for the three pin channels and the edges, and an 11 um strip runs
+along the south edge under the macros.
+
+Slice pins: 12 lookup request, 131 response, ``lk_hold``, 81 update, 2 status,
+80 register access, 2 clock and reset and 10 scan, 319 in all. On M5 at two
+tracks per pin (0.096 um) they need 31 um of the 130 um south edge.
+
+Top area: 350 x 230 um (80,500 um2, 3:2). Two rows of slices, 2 x 130 + 10 um
+channel + 15 um west column + 65 um east column = 350 um wide, and
+2 x 95 + 40 um spine = 230 um tall. The four slices take 49,400 um2 and the
+keep-out 3,000 um2. The top's own 15,000 cells (about 1,900 um2, *estimate*)
+and two mask SRAMs (722 um2) sit in the spine and the east column.
+
+Top pins: west 570 (lookups 568, ``core_clk`` and ``core_rst_n``), south 264
+(reachability 136, ``link_up`` 128), north 106 (register port 83, ``irq``,
+``cfg_clk``, ``cfg_rst_n`` and 20 test pins). At two M4 tracks per pin the west
+pins need 55 um next to the spine, and the south pins need 26 um of M5 under
+the 65 um east column.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The six macros stand in a row along the north edge in the order A0 (mirrored
+MY), B0, M0 over M1, A1 (MY), B1. The pins of every fakeram are on its left
+edge on M4, so the pins of A0 and B0 face one channel, those of A1 and B1
+another, and the member column faces a centre channel. The fold, which is
+wire-bound, sits in the centre channel and the south strip next to the pick
+shadow. The version array and the lookup pipeline sit in the south strip near
+the pins. Signal pins are on the south edge on M5, facing the top's spine.
+The slice routes on M1 to M6, with its supply pins on M6.
+
+Top
+~~~
+
+The north row of slices is placed R0 and the south row MX, so every slice's
+pins face the 40 um spine. The plain channel between the two slices of a row
+is 10 um, the most the requirements allow. The west column holds the lookup
+ingress and output registers next to the west pins. The spine holds both
+crossbars at its west end and the update channel along its length. The east
+column holds the 60 x 50 um keep-out at the north-east corner (no cells, no
+M1 to M7 routing, the M8 and M9 grid passing over it) and, below it, the
+intake, mask SRAMs, recompute, repair control and registers, next to the south
+pins. The register port pins on the north edge sit west of the keep-out, and
+their wires run down on M7 over the north-east slice. The top routes signals
+on M1 to M7 and power on M8 and M9.
+
+Timing budgets
+--------------
+
+Every stage is timed at SS (0.63 V, 100 C) with 5% derates on cells and nets,
+10% on the typical-only fakerams, 27 ps of setup uncertainty and 5 ps of hold
+uncertainty (10 ps for Rev B). That leaves 862 ps for a register-to-register
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+   * - SRAM read to its capture register
+     - 240 ps clock to output plus the SRAM's late clock arrival of about
+       0 ps, 620 ps for wire and the response mux
+   * - register to SRAM pin
+     - 862 ps less an early SRAM clock of up to 100 ps and 55 ps of derated
+       set-up, about 700 ps, of which a direct register drive uses about
+       350 ps
+   * - fold (member register to slot register)
+     - one stage at ``FOLD_WIDTH`` = 64: decode, AND, 64-input OR
+   * - pick (rotate and priority encode over 128 links)
+     - split over two stages in ``mtr_select``
+
+Across the slice boundary every signal is registered on both sides. The top
+gets 60% of the period for its register, the spine wire and the crossbar (the
+slice's input and output delays are 533 ps), and the slice gets the rest for
+its pin-to-register wire, because its port registers sit in the south strip
+next to its pins.
+
+Clocking
+--------
+
+``core_clk`` drives everything but the register-port front end. At the top one
+tree feeds the four slice clock pins, the top's registers and the two mask
+SRAMs, balanced against the slice's insertion delay taken from its timing
+model. Each slice builds its own tree. SRAM clock pins get an early arrival of
+at least 45 ps at the FF corner (about 90 to 100 ps at SS). That meets the
+fakeram's 50 ps hold, which is typical-only and so holds at every corner,
+without buffers. Rev A also reports FF hold on every SRAM pin at 10 ps of
+uncertainty.
+
+``cfg_clk`` clocks only the register front end in ``mtr_reg_cdc``. It crosses
+to ``core_clk`` through a request synchronizer and back through an
+acknowledge synchronizer, with address and data held stable between them.
+These crossings are bounded by ``set_max_delay`` at one ``core_clk`` period.
+
+Resets
+~~~~~~
+
+Each domain has a reset synchronizer that asserts at once and releases after
+two edges. All other registers reset synchronously, because ASAP7 scan
+flip-flops have no asynchronous reset. The slices take the top's synchronized
+core reset through a register. What each reset does and its minimum length are
+in :doc:`interface`.
+
+Test
+~~~~
+
+Full scan uses mux-D flip-flops, stitched after placement. The slice has four
+chains. The top has nine: each of chains 0 to 7 runs through two slice chains
+and a segment of the top's core registers, and chain 8 holds the ``cfg_clk``
+registers, so no chain mixes clock domains. No chain ends on a synchronizer's
+first stage, and the reset synchronizers are left out of the chains. Clock
+gates are ``ICGx1_ASAP7_75t_R`` behind ``mtr_clock_gate``, with the test enable
+on ``scan_en``. SRAM enables are forced off when ``test_mode`` is high. In the
+``shift`` mode every clock runs at 10 ns with ``scan_en`` high.
+
+Power
+-----
+
+Power at the typical corner is about 300 mW (*estimate*), of which the SRAMs
+draw 190 mW at the stated figures (9 mW for each 256x128, 5 mW for each
+256x64, 3 mW for each 128x64). That is about 3.7 W/mm2 over the top, and
+5.6 W/mm2 over the SRAM rows.
+
+The 3% static drop limit is split as 1% in the slice and 2% at the top,
+because the drops add. The slice grid uses M1 rails and M5 and M6 straps, with
+M5 straps over every macro to reach its M4 supply pins. The top grid is M8 and
+M9 straps, joined to the slices' M6 pins through M7. The sign-off sources are
+spread over bump pads of 16 um on a 40 um pitch for each rail, and the M8 and
+M9 straps are sized for the 2% share at 5.6 W/mm2. The split is revisited
+once the slice's own drop is measured.
+
+Hold and Vt budgets
+-------------------
+
+SLVT cells are at most 28% of the cells of each level, so synthesis maps to
+LVT and RVT and timing repair may use SLVT. Hold buffers stay under 10% of the
+cell area in the slice and 8% at the top in both revisions. The Rev B ECO adds
+at most 2% of instances, so Rev A leaves room beside the SRAM inputs and the
+port registers, holds utilization at 47% at the start, and keeps SLVT well
+under its limit.

@@ -1,0 +1,31 @@
+# Seaboard-MTR repair slice
+
+include = "signoff/mtr_slice.limits.toml"
+design = "designs/mtr_slice.json"
+
+[files]
+synth = "build/mtr_slice/results/asap7/mtr_slice/base/1_synth.v"
+odb = "build/mtr_slice/results/asap7/mtr_slice/base/6_final.odb"
+gds = "build/mtr_slice/results/asap7/mtr_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mtr_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mtr_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are stitched after placement; the RTL ties scan_out low"
