@@ -150,7 +150,9 @@ For each destination ``d`` a pass reads the live mask, ANDs it with
 picks the first surviving link at or after the rotating start ``start[d]``,
 wrapping at 127, and moves ``start[d]`` to the link after the new pick. A
 destination with no surviving link becomes unreachable and keeps its pick
-field. ``start[d]`` is ``2d mod 128`` after reset. A destination whose pick or
+field. A pick is kept only while its destination is reachable, so a
+destination that becomes reachable again takes the first surviving link from
+its start. ``start[d]`` is ``2d mod 128`` after reset. A destination whose pick or
 reachable state changed is marked dirty and its new pick is sent to the slices.
 
 A group's link set is the OR, over its member destinations that are reachable,
@@ -423,8 +425,10 @@ top's synchronized core reset through one more register.
      - 4 ``cfg_clk`` cycles with the clock running
      - Resets the front end. ``reg_ack`` falls. An access that the core has
        captured is finished by the core, which then waits for the request to
-       fall. After its reset the front end issues a new access only once the
-       core's acknowledge is low. A write in flight lands once or not at all.
+       fall. After its reset the front end takes a new access only once it has
+       seen ``reg_req`` low and the core's acknowledge is low, so an access
+       held through the reset is not issued again. A write in flight lands
+       once or not at all.
    * - Both together
      - both of the above
      - Both of the above. No access is outstanding afterwards.

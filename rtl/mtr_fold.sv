@@ -1,0 +1,95 @@
+// Member pick fold
+
+module mtr_fold #(
+  parameter int FOLD_WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+
+  input  logic [63:0]      members,
+  input  logic [63:0]      reachable,
+  input  logic [63:0][6:0] links,
+
+  input  logic             fold_active,
+  input  logic             fold_accept,
+  output logic             fold_last,
+  output logic [127:0]     result
+);
+
+  logic [FOLD_WIDTH-1:0]        lane_member;
+  logic [FOLD_WIDTH-1:0]        lane_reachable;
+  logic [FOLD_WIDTH-1:0][6:0]   lane_link;
+  logic [127:0][FOLD_WIDTH-1:0] link_lines;
+  logic [127:0]                 lane_set;
+
+  // Decode each lane into 128 link lines
+  for (genvar lane = 0; lane < FOLD_WIDTH; lane++) begin : g_lane
+    logic        enable;
+    logic [7:0]  high_lines;
+    logic [15:0] low_lines;
+
+    assign enable = lane_member[lane] & lane_reachable[lane];
+
+    always_comb begin
+      high_lines = '0;
+      high_lines[lane_link[lane][6:4]] = enable;
+    end
+
+    always_comb begin
+      low_lines = '0;
+      low_lines[lane_link[lane][3:0]] = 1'b1;
+    end
+
+    for (genvar link = 0; link < 128; link++) begin : g_line
+      assign link_lines[link][lane] = high_lines[link / 16] & low_lines[link % 16];
+    end
+  end
+
+  // Merge the lanes per link
+  for (genvar link = 0; link < 128; link++) begin : g_merge
+    assign lane_set[link] = |link_lines[link];
+  end
+
+  if (FOLD_WIDTH == 64) begin : g_single
+    assign lane_member    = members;
+    assign lane_reachable = reachable;
+    assign lane_link      = links;
+    assign fold_last      = 1'b1;
+    assign result         = lane_set;
+
+  end else begin : g_double
+    logic         step;
+    logic         partial_clk;
+    logic [127:0] partial;
+
+    // Fold the low half of the members first, then the high half
+    assign lane_member    = step ? members[63:32] : members[31:0];
+    assign lane_reachable = step ? reachable[63:32] : reachable[31:0];
+    assign lane_link      = step ? links[63:32] : links[31:0];
+    assign fold_last      = step;
+    assign result         = step ? (partial | lane_set) : lane_set;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        step <= 1'b0;
+      end else if (fold_active && !step) begin
+        step <= 1'b1;
+      end else if (fold_accept) begin
+        step <= 1'b0;
+      end
+    end
+
+    mtr_clock_gate u_partial_gate (
+      .clk      (clk),
+      .enable   (fold_active & ~step),
+      .scan_en  (scan_en),
+      .gated_clk(partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+      partial <= lane_set;
+    end
+  end
+
+endmodule

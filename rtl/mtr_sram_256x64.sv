@@ -1,0 +1,27 @@
+// Member bitmap SRAM wrapper
+
+module mtr_sram_256x64 (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  logic enable;
+
+  // Keep the macro idle in test mode
+  assign enable = ce & ~test_mode;
+
+  fakeram_256x64 u_ram (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
