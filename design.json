@@ -46,19 +46,30 @@
     "top": "mtr_tb",
     "files": [
       "model/mtr_ref_pkg.sv",
+      "tb/mtr_tb_if.sv",
+      "tb/mtr_tb_env.sv",
       "tb/mtr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_cfg +seed=3",
+      "+test=reset_both +seed=4",
+      "+test=contention +seed=5",
+      "+test=relink +seed=6",
+      "+test=reach +seed=7",
+      "+test=member +seed=8",
+      "+test=random +seed=9"
     ]
   },
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "mtr_slice"
   ],
   "flow": {
     "config": "flow/mtr_top/config.mk",

@@ -21,14 +21,40 @@
   "bench": {
     "top": "mtr_tb",
     "files": [
-      "rtl/mtr_sync.sv"
+      "rtl/mtr_clock_gate.sv",
+      "rtl/mtr_sync.sv",
+      "rtl/mtr_reset_sync.sv",
+      "rtl/mtr_sram_128x64.sv",
+      "rtl/mtr_lookup_ingress.sv",
+      "rtl/mtr_req_xbar.sv",
+      "rtl/mtr_rsp_xbar.sv",
+      "rtl/mtr_reach_intake.sv",
+      "rtl/mtr_select.sv",
+      "rtl/mtr_repair_ctrl.sv",
+      "rtl/mtr_regs.sv",
+      "rtl/mtr_reg_cdc.sv",
+      "rtl/mtr_top.sv",
+      "macros/fakeram7_128x64.sv",
+      "model/mtr_ref_pkg.sv",
+      "tb/mtr_tb_if.sv",
+      "tb/mtr_tb_env.sv",
+      "tb/mtr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
-    ]
+      "+test=workload +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_cfg +seed=3",
+      "+test=reset_both +seed=4",
+      "+test=contention +seed=5",
+      "+test=relink +seed=6",
+      "+test=reach +seed=7",
+      "+test=member +seed=8",
+      "+test=random +seed=9"
+    ],
+    "instance": "dut.g_slice[0].u_slice"
   },
   "macros": [
     "fakeram_256x128",
@@ -44,7 +70,7 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "spec": "doc/plan.rst",
   "model": "model/mtr_ref_pkg.sv",

@@ -5,6 +5,8 @@ module mtr_reg_cdc (
   input  logic        cfg_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_reset_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
@@ -18,7 +20,8 @@ module mtr_reg_cdc (
   output logic [31:0] core_wdata,
   input  logic        core_ack,
   input  logic [31:0] core_rdata,
-  input  logic        core_ready
+  input  logic        core_ready,
+  input  logic        core_idle
 );
 
   localparam logic [31:0] ABORT_DATA = 32'hFFFF_FFFF;
@@ -35,6 +38,9 @@ module mtr_reg_cdc (
   logic [31:0] rdata_q;
   logic        ack_sync;
   logic        ready_sync;
+  logic        idle_sync;
+  logic        core_up;
+  logic        core_usable;
   logic        issue;
   logic        issue_clk;
   logic        write_q;
@@ -56,8 +62,26 @@ module mtr_reg_cdc (
     .sync_out(ready_sync)
   );
 
-  // Issue only to a ready core whose previous ack has fallen
-  assign issue = (state_q == IDLE) & reg_req & ready_sync & ~ack_sync;
+  // Take the core reset at once, because the ready flag needs two cfg_clk edges to fall
+  mtr_reset_sync u_core_reset_sync (
+    .clk      (cfg_clk),
+    .rst_in_n (core_reset_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_up)
+  );
+
+  mtr_sync u_idle_sync (
+    .clk     (cfg_clk),
+    .rst_n   (cfg_rst_n),
+    .async_in(core_idle),
+    .sync_out(idle_sync)
+  );
+
+  assign core_usable = core_up & ready_sync;
+
+  // Issue only to a ready, idle core whose previous ack has fallen
+  // The idle flag leaves reset low, so an access that the core still finishes after a cfg reset is never taken for a new one.
+  assign issue = (state_q == IDLE) & reg_req & core_usable & idle_sync & ~ack_sync;
 
   always_ff @(posedge cfg_clk) begin
     // Leave reset waiting for reg_req low, so a request held through the reset is not issued twice
@@ -76,7 +100,7 @@ module mtr_reg_cdc (
         end
         WAIT: begin
           // Abort on core reset, never replaying the access
-          if (!ready_sync) begin
+          if (!core_usable) begin
             request_q <= 1'b0;
             ack_q <= 1'b1;
             rdata_q <= ABORT_DATA;

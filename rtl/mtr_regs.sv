@@ -12,6 +12,7 @@ module mtr_regs (
   output logic            ack,
   output logic [31:0]     rdata,
   output logic            core_ready,
+  output logic            core_idle,
   input  logic            pass_busy,
   input  logic            repair_busy,
   input  logic [1:0]      irq_status,
@@ -46,6 +47,7 @@ module mtr_regs (
 
   state_t      state_q;
   logic        ready_q;
+  logic        idle_q;
   logic        seen_low_q;
   logic        accept;
   logic        capture_clk;
@@ -76,8 +78,10 @@ module mtr_regs (
     if (!rst_n) begin
       seen_low_q <= 1'b0;
       ready_q <= 1'b0;
+      idle_q <= 1'b0;
     end else begin
       ready_q <= init_done;
+      idle_q <= (state_q == IDLE);
       if (!request) begin
         seen_low_q <= 1'b1;
       end
@@ -233,6 +237,7 @@ module mtr_regs (
   assign ack = ack_q;
   assign rdata = rdata_q;
   assign core_ready = ready_q;
+  assign core_idle = idle_q;
   assign acc_valid = acc_valid_q;
   assign acc_write = write_q;
   assign acc_addr = acc_addr_q;

@@ -104,6 +104,7 @@ module mtr_top (
   logic        core_ack;
   logic [31:0] core_rdata;
   logic        core_ready;
+  logic        core_idle;
 
   // Synchronize the resets
   mtr_reset_sync u_core_reset (
@@ -256,6 +257,8 @@ module mtr_top (
     .cfg_rst_n   (cfg_reset_n),
     .core_clk    (core_clk),
     .core_rst_n  (reset_n_q),
+    .core_reset_n(core_reset_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
@@ -269,7 +272,8 @@ module mtr_top (
     .core_wdata  (core_wdata),
     .core_ack    (core_ack),
     .core_rdata  (core_rdata),
-    .core_ready  (core_ready)
+    .core_ready  (core_ready),
+    .core_idle   (core_idle)
   );
 
   mtr_regs u_regs (
@@ -284,6 +288,7 @@ module mtr_top (
     .ack                (core_ack),
     .rdata              (core_rdata),
     .core_ready         (core_ready),
+    .core_idle          (core_idle),
     .pass_busy          (pass_busy),
     .repair_busy        (repair_busy),
     .irq_status         (irq_status),

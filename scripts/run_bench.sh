@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Testbench build and runs
+#
+# Usage: scripts/run_bench.sh [PLUSARGS ...]
+# With no argument every plusargs entry of design.json is run. DESIGN names
+# another design file with the same keys.
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+design=${DESIGN:-design.json}
+out=build/tb
+kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
+
+command -v verilator >/dev/null || { echo "run_bench: verilator not found"; exit 1; }
+[ -f "$design" ] || { echo "run_bench: $design not found"; exit 1; }
+mkdir -p "$out"
+
+# Correct the kit fakerams, whose writes OR into the old word
+echo "run_bench: preparing SRAM models in $out"
+for ram in fakeram_256x128 fakeram_256x64; do
+  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+    "$kit/$ram.v" > "$out/$ram.v"
+  grep -q 'mem\[addr_in\] <= wd_in;' "$out/$ram.v" || { echo "run_bench: could not correct $ram"; exit 1; }
+done
+
+read_design() {
+  python3 - "$design" "$1" <<'EOF'
+import json, sys
+d = json.load(open(sys.argv[1]))
+key = sys.argv[2]
+if key == "files":
+    print(" ".join(d["files"]))
+elif key == "bench":
+    print(" ".join(d["bench"]["files"]))
+elif key == "period":
+    print(d["clocks"][0]["period_ns"])
+elif key == "plusargs":
+    for entry in d["bench"]["plusargs"]:
+        print(entry)
+EOF
+}
+
+rtl=$(read_design files)
+bench=$(read_design bench)
+period=$(read_design period)
+models="$out/fakeram_256x128.v $out/fakeram_256x64.v macros/fakeram7_128x64.sv \
+  $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
+echo "run_bench: building with Verilator"
+start=$(date +%s)
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-ZERODLY -Wno-SPECIFYIGN -Irtl --top-module mtr_tb -Mdir "$out/obj" -o mtr_tb \
+  $bench $rtl $models > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "run_bench: build failed"; exit 1; }
+echo "run_bench: built in $(( $(date +%s) - start )) s"
+
+if [ $# -gt 0 ]; then
+  runs=("$@")
+else
+  mapfile -t runs < <(read_design plusargs)
+fi
+
+failed=0
+total=0
+for entry in "${runs[@]}"; do
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  log="$out/$(echo "$name" | tr '=,' '__').log"
+  begin=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/mtr_tb" $entry +period_ns="$period" > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v '^- ' "$log" | tail -1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf 'run_bench: %-28s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  [ "$verdict" = PASS ] || grep -m 5 '^ERROR' "$log" || true
+done
+
+printf 'run_bench: %d runs, %d failed, %.1f s in all\n' "${#runs[@]}" "$failed" "$total"
+[ "$failed" -eq 0 ]

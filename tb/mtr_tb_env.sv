@@ -1,0 +1,2020 @@
+// Testbench environment
+
+package mtr_tb_env_pkg;
+  import mtr_ref_pkg::*;
+
+  class mtr_env;
+    virtual mtr_tb_if vif;
+    event   drive;
+
+    // Values for the design inputs, copied to the pins by the bench module
+    logic         pin_core_rst_n;
+    logic         pin_cfg_rst_n;
+    logic [3:0]   pin_lk_req_valid;
+    logic [43:0]  pin_lk_req_group;
+    logic         pin_reach_valid;
+    logic [5:0]   pin_reach_dest;
+    logic [127:0] pin_reach_mask;
+    logic [127:0] pin_link_up;
+    logic         pin_reg_req;
+    logic         pin_reg_write;
+    logic [15:0]  pin_reg_addr;
+    logic [31:0]  pin_reg_wdata;
+    logic         pin_scan_en;
+    logic         pin_test_mode;
+    logic [8:0]   pin_scan_in;
+    real    core_period;
+    real    cfg_period;
+    mtr_ref model;
+    string  test_name;
+    int     seed;
+    int     errors;
+    longint cycle;
+    longint cfg_cycle;
+
+    //--------------------------------------------------------------------------
+    // Reporting
+    //--------------------------------------------------------------------------
+
+    function automatic void fail(string what);
+      errors++;
+      if (errors > 25) return;
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, what);
+      if (errors == 25) begin
+        $display("BENCH FAIL %s: %0d errors, stopped", test_name, errors);
+        $finish;
+      end
+    endfunction
+
+    function automatic void note(string what);
+      $display("[%0d] %s: %s", cycle, test_name, what);
+    endfunction
+
+    function automatic bit chance(int percent);
+      return ($urandom % 100) < percent;
+    endfunction
+
+    function automatic int pick_range(int low, int high);
+      return low + int'($urandom % (high - low + 1));
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Expectations for lookups
+    //--------------------------------------------------------------------------
+
+    // Per destination, what a pick may have been since the model last settled
+    logic [127:0] hist       [DESTS];
+    bit           touched    [DESTS];
+    logic [6:0]   base_pick  [DESTS];
+    bit           base_reach [DESTS];
+    // Per group, every bitmap and the bits common to all since then
+    logic [63:0]  member_hist  [GROUPS];
+    logic [63:0]  member_common[GROUPS];
+    bit           pin_valid    [GROUPS];
+    logic [127:0] pin_value    [GROUPS];
+    bit           window_open;
+    bit           picks_known;
+
+    // Align every expectation with the model after convergence
+    function automatic void settle_all();
+      for (int d = 0; d < DESTS; d++) begin
+        base_pick[d] = model.pick[d];
+        base_reach[d] = model.reachable[d];
+        touched[d] = 1'b0;
+        hist[d] = model.reachable[d] ? onehot(model.pick[d]) : '0;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        member_hist[g] = model.member[g];
+        member_common[g] = model.member[g];
+        pin_valid[g] = 1'b0;
+      end
+      window_open = 1'b0;
+    endfunction
+
+    // Record a new link or mask state that passes may read
+    function automatic void note_state();
+      logic [127:0] alive;
+      for (int d = 0; d < DESTS; d++) begin
+        alive = model.surviving(d);
+        if (base_reach[d] ? !alive[base_pick[d]] : alive != '0) touched[d] = 1'b1;
+        if (touched[d]) hist[d] |= alive;
+      end
+      for (int g = 0; g < GROUPS; g++) pin_valid[g] = 1'b0;
+      window_open = 1'b1;
+      picks_known = 1'b0;
+    endfunction
+
+    function automatic void note_member(int group, logic [63:0] bitmap);
+      member_hist[group] |= bitmap;
+      member_common[group] &= bitmap;
+      pin_valid[group] = 1'b0;
+      window_open = 1'b1;
+    endfunction
+
+    // A commit is acknowledged after its flip, so later lookups see it
+    function automatic void settle_group(int group);
+      bit picks_final;
+      member_hist[group] = model.member[group];
+      member_common[group] = model.member[group];
+      picks_final = 1'b1;
+      for (int d = 0; d < DESTS; d++)
+        if (model.member[group][d] && touched[d]) picks_final = 1'b0;
+      if (!picks_final && picks_known) begin
+        pin_valid[group] = 1'b1;
+        pin_value[group] = model.link_set(group);
+      end
+    endfunction
+
+    function automatic void expectation(int group, output logic [127:0] required,
+                                        output logic [127:0] allowed);
+      if (pin_valid[group]) begin
+        required = pin_value[group];
+        allowed = pin_value[group];
+        return;
+      end
+      required = '0;
+      allowed = '0;
+      for (int d = 0; d < DESTS; d++) begin
+        if (member_hist[group][d]) allowed |= hist[d];
+        if (member_common[group][d] && !touched[d] && base_reach[d]) required[base_pick[d]] = 1'b1;
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Lookup traffic
+    //--------------------------------------------------------------------------
+
+    typedef enum int {LK_OFF, LK_SPREAD, LK_RANDOM, LK_SLICE, LK_GROUPS, LK_SCAN} lookup_mode_e;
+
+    typedef struct {
+      int           group;
+      longint       accepted;
+      logic [127:0] required;
+      logic [127:0] allowed;
+      bit           exact;
+    } lookup_t;
+
+    typedef struct {
+      int           group;
+      longint       accepted;
+      longint       seen;
+      logic [127:0] links;
+    } trace_t;
+
+    lookup_mode_e lk_mode;
+    logic [3:0]   lk_ports;
+    int           lk_rate;
+    int           lk_slice;
+    int           lk_every;
+    bit           lk_by_port;
+    int           lk_groups[$];
+    int           populated[$];
+    int           populated_in[SLICES][$];
+    int           scan_next[PORTS];
+    bit           exact_latency;
+    int           latency_bound;
+
+    bit           req_pending[PORTS];
+    int           req_group[PORTS];
+    lookup_t      outstanding[PORTS][$];
+    logic [127:0] last_links[PORTS];
+    bit           hold_armed[PORTS];
+    longint       accepted_count[PORTS];
+    longint       response_count[PORTS];
+    int           worst_exact_latency;
+    int           worst_latency;
+
+    bit           trace_on[GROUPS];
+    trace_t       trace_log[$];
+
+    // Throughput window
+    bit           window_count_on;
+    longint       window_cycles;
+    longint       window_accepted;
+    bit           window_bad;
+
+    // Per-slice response order
+    bit           slice_order_on;
+    int           slice_order[SLICES][$];
+    longint       slice_responses[SLICES];
+
+    function automatic int random_group_in(int slice);
+      if (populated_in[slice].size() > 0 && chance(80))
+        return populated_in[slice][$urandom % populated_in[slice].size()];
+      return group_at(slice, int'($urandom % 512));
+    endfunction
+
+    function automatic int random_group();
+      return random_group_in(int'($urandom % SLICES));
+    endfunction
+
+    function automatic bit choose_request(int port, output int group);
+      group = 0;
+      if (!lk_ports[port]) return 1'b0;
+      if (lk_every > 1 && ((cycle + port) % lk_every) != 0) return 1'b0;
+      case (lk_mode)
+        LK_SPREAD: group = group_at(int'((port + cycle) % SLICES), int'($urandom % 512));
+        LK_RANDOM: begin
+          if (!chance(lk_rate)) return 1'b0;
+          group = random_group();
+        end
+        LK_SLICE: group = random_group_in(lk_slice);
+        LK_GROUPS: begin
+          if (lk_groups.size() == 0) return 1'b0;
+          if (lk_by_port) group = lk_groups[port % lk_groups.size()];
+          else group = lk_groups[$urandom % lk_groups.size()];
+        end
+        LK_SCAN: begin
+          if (scan_next[port] >= 512) return 1'b0;
+          group = group_at(port, scan_next[port]);
+          scan_next[port]++;
+        end
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    endfunction
+
+    function automatic void accept_lookup(int port, int group);
+      lookup_t entry;
+      entry.group = group;
+      entry.accepted = cycle;
+      entry.exact = exact_latency;
+      expectation(group, entry.required, entry.allowed);
+      outstanding[port].push_back(entry);
+      accepted_count[port]++;
+    endfunction
+
+    function automatic void check_response(int port, logic [127:0] links);
+      lookup_t entry;
+      int latency;
+      trace_t record;
+      if (outstanding[port].size() == 0) begin
+        fail($sformatf("port %0d response without an accepted request", port));
+        return;
+      end
+      entry = outstanding[port].pop_front();
+      latency = int'(cycle - entry.accepted);
+      response_count[port]++;
+      if (slice_order_on) slice_order[slice_of(entry.group)].push_back(port);
+      slice_responses[slice_of(entry.group)]++;
+      if (latency > worst_latency) worst_latency = latency;
+      if (entry.exact && latency > worst_exact_latency) worst_exact_latency = latency;
+      if (latency < LOOKUP_LATENCY)
+        fail($sformatf("port %0d group %0d latency %0d, below %0d", port, entry.group, latency, LOOKUP_LATENCY));
+      else if (entry.exact && latency != LOOKUP_LATENCY)
+        fail($sformatf("port %0d group %0d accepted at %0d: latency %0d, expected %0d without contention",
+                       port, entry.group, entry.accepted, latency, LOOKUP_LATENCY));
+      else if (latency > latency_bound)
+        fail($sformatf("port %0d group %0d latency %0d over %0d", port, entry.group, latency, latency_bound));
+      if ((links & ~entry.allowed) != '0 || (entry.required & ~links) != '0) begin
+        if (entry.required == entry.allowed)
+          fail($sformatf("port %0d group %0d accepted at %0d: links %h, expected %h",
+                         port, entry.group, entry.accepted, links, entry.required));
+        else
+          fail($sformatf("port %0d group %0d accepted at %0d: links %h outside [%h .. %h]",
+                         port, entry.group, entry.accepted, links, entry.required, entry.allowed));
+      end
+      if (trace_on[entry.group]) begin
+        record.group = entry.group;
+        record.accepted = entry.accepted;
+        record.seen = cycle;
+        record.links = links;
+        trace_log.push_back(record);
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Reachability messages and link state
+    //--------------------------------------------------------------------------
+
+    typedef struct {
+      int           dest;
+      logic [127:0] mask;
+    } reach_t;
+
+    reach_t       reach_queue[$];
+    bit           reach_pending;
+    longint       reach_accept_cycle;
+    longint       reach_accepted;
+    logic [127:0] link_up_cmd;
+    longint       link_change_cycle;
+
+    //--------------------------------------------------------------------------
+    // Core-side driver and monitor, once per cycle at the falling edge
+    //--------------------------------------------------------------------------
+
+    bit     core_low_prev;
+    longint reset_entry_cycle;
+    longint release_cycle;
+    bit     ready_wait;
+    longint ready_rise_cycle;
+    bit     irq_prev;
+    longint irq_rise_cycle;
+    bit     irq_level;
+
+    task automatic core_step();
+      logic [3:0]   ready_now;
+      logic [3:0]   rsp_now;
+      logic         reach_ready_now;
+      logic         core_low;
+      logic [127:0] links;
+      int           group;
+      int           slices_seen;
+      bit           all_offered;
+
+      cycle++;
+      ready_now = vif.lk_req_ready;
+      rsp_now = vif.lk_rsp_valid;
+      reach_ready_now = vif.reach_ready;
+      core_low = !pin_core_rst_n;
+
+      // Check nothing is accepted or answered in reset
+      if (core_low && !core_low_prev) reset_entry_cycle = cycle;
+      if (core_low) begin
+        if (ready_now != '0)
+          fail($sformatf("lk_req_ready %b while core_rst_n is low", ready_now));
+        if (reach_ready_now)
+          fail("reach_ready high while core_rst_n is low");
+        if (rsp_now != '0 && cycle != reset_entry_cycle)
+          fail($sformatf("lk_rsp_valid %b for a dropped lookup in reset", rsp_now));
+        if (vif.irq && cycle > reset_entry_cycle + 1)
+          fail("irq high while core_rst_n is low");
+      end
+
+      // Check responses and held link sets
+      for (int p = 0; p < PORTS; p++) begin
+        links = vif.lk_rsp_links[128*p +: 128];
+        if (rsp_now[p] === 1'b1) begin
+          check_response(p, links);
+          last_links[p] = links;
+          hold_armed[p] = 1'b1;
+        end else if (rsp_now[p] !== 1'b0) begin
+          fail($sformatf("lk_rsp_valid[%0d] is %b", p, rsp_now[p]));
+        end else if (hold_armed[p] && links !== last_links[p]) begin
+          fail($sformatf("port %0d links changed to %h while lk_rsp_valid is low", p, links));
+          last_links[p] = links;
+        end
+      end
+
+      // Drop lookups in flight when the core reset is seen
+      if (core_low) begin
+        for (int p = 0; p < PORTS; p++) begin
+          outstanding[p].delete();
+          hold_armed[p] = 1'b0;
+        end
+        ready_wait = 1'b1;
+      end
+      if (!core_low && core_low_prev) release_cycle = cycle;
+      if (ready_wait && !core_low && ready_now == 4'hF) begin
+        ready_wait = 1'b0;
+        ready_rise_cycle = cycle;
+      end
+
+      // Apply link state
+      if (pin_link_up !== link_up_cmd) begin
+        pin_link_up = link_up_cmd;
+        link_change_cycle = cycle;
+      end
+
+      // Offer lookups and take acceptances
+      slices_seen = 0;
+      all_offered = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!req_pending[p] && choose_request(p, group)) begin
+          req_pending[p] = 1'b1;
+          req_group[p] = group;
+        end
+        pin_lk_req_valid[p] = req_pending[p];
+        pin_lk_req_group[11*p +: 11] = 11'(req_group[p]);
+        if (req_pending[p]) slices_seen |= 1 << slice_of(req_group[p]);
+        else all_offered = 1'b0;
+        if (req_pending[p] && ready_now[p] === 1'b1) begin
+          accept_lookup(p, req_group[p]);
+          req_pending[p] = 1'b0;
+          if (window_count_on) window_accepted++;
+        end
+      end
+      if (window_count_on) begin
+        window_cycles++;
+        if (!all_offered || slices_seen != 4'hF) window_bad = 1'b1;
+      end
+
+      // Offer reachability messages
+      if (reach_accept_cycle == cycle - 1 && reach_ready_now)
+        fail("reach_ready high in the cycle after an acceptance");
+      if (!reach_pending && reach_queue.size() > 0) begin
+        reach_pending = 1'b1;
+        pin_reach_dest = 6'(reach_queue[0].dest);
+        pin_reach_mask = reach_queue[0].mask;
+      end
+      pin_reach_valid = reach_pending;
+      if (reach_pending && reach_ready_now === 1'b1) begin
+        model.set_mask(reach_queue[0].dest, reach_queue[0].mask);
+        note_state();
+        void'(reach_queue.pop_front());
+        reach_pending = 1'b0;
+        reach_accept_cycle = cycle;
+        reach_accepted++;
+      end
+
+      // Track the interrupt
+      if (vif.irq !== 1'b0 && vif.irq !== 1'b1 && !core_low) fail($sformatf("irq is %b", vif.irq));
+      if (vif.irq === 1'b1 && !irq_prev) irq_rise_cycle = cycle;
+      irq_prev = (vif.irq === 1'b1);
+      irq_level = (vif.irq === 1'b1);
+      core_low_prev = core_low;
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Register port, driven and checked at the falling edge of cfg_clk
+    //--------------------------------------------------------------------------
+
+    typedef enum int {REG_IDLE, REG_WAIT_ACK, REG_WAIT_LOW} reg_state_e;
+    typedef enum int {ACCESS_DONE, ACCESS_CUT} access_end_e;
+
+    reg_state_e  reg_state;
+    bit          reg_cmd_valid;
+    bit          reg_cmd_write;
+    logic [15:0] reg_cmd_addr;
+    logic [31:0] reg_cmd_wdata;
+    bit          reg_done;
+    logic [31:0] reg_result;
+    access_end_e reg_end;
+    longint      reg_rise_cycle;
+    realtime     reg_rise_time;
+    longint      reg_ack_cycle;
+    longint      reg_start_cfg;
+    int          reg_timeout;
+    bit          ack_prev;
+    int          cfg_edges_in_reset;
+    int          worst_access_cfg;
+
+    function automatic void cfg_edge();
+      if (!pin_cfg_rst_n) cfg_edges_in_reset++;
+      else cfg_edges_in_reset = 0;
+    endfunction
+
+    task automatic cfg_step();
+      logic ack_now;
+      cfg_cycle++;
+      ack_now = vif.reg_ack;
+
+      // Check the acknowledge in and out of reset
+      if (!pin_cfg_rst_n) begin
+        if (cfg_edges_in_reset >= 1 && ack_now !== 1'b0)
+          fail($sformatf("reg_ack %b during cfg_rst_n", ack_now));
+        if (reg_state != REG_IDLE) begin
+          reg_end = ACCESS_CUT;
+          reg_done = 1'b1;
+          reg_state = REG_IDLE;
+        end
+        pin_reg_req = 1'b0;
+        ack_prev = 1'b0;
+        return;
+      end
+      if (ack_now !== 1'b0 && ack_now !== 1'b1) fail($sformatf("reg_ack is %b", ack_now));
+      if (ack_now === 1'b1 && !ack_prev && pin_reg_req !== 1'b1)
+        fail("reg_ack rose without a request");
+
+      case (reg_state)
+        REG_IDLE: begin
+          if (reg_cmd_valid) begin
+            pin_reg_write = reg_cmd_write;
+            pin_reg_addr = reg_cmd_addr;
+            pin_reg_wdata = reg_cmd_wdata;
+            pin_reg_req = 1'b1;
+            reg_cmd_valid = 1'b0;
+            reg_rise_cycle = cycle;
+            reg_rise_time = $realtime;
+            reg_start_cfg = cfg_cycle;
+            reg_state = REG_WAIT_ACK;
+          end
+        end
+        REG_WAIT_ACK: begin
+          if (ack_now === 1'b1) begin
+            reg_result = vif.reg_rdata;
+            reg_ack_cycle = cycle;
+            pin_reg_req = 1'b0;
+            reg_state = REG_WAIT_LOW;
+            if (cfg_cycle - reg_start_cfg > worst_access_cfg) worst_access_cfg = int'(cfg_cycle - reg_start_cfg);
+          end else if (cfg_cycle - reg_start_cfg > reg_timeout) begin
+            fail($sformatf("no reg_ack for %s of %h within %0d cfg cycles",
+                           pin_reg_write ? "write" : "read", pin_reg_addr, reg_timeout));
+            pin_reg_req = 1'b0;
+            reg_end = ACCESS_CUT;
+            reg_done = 1'b1;
+            reg_state = REG_IDLE;
+          end
+        end
+        REG_WAIT_LOW: begin
+          if (ack_now === 1'b0) begin
+            reg_end = ACCESS_DONE;
+            reg_done = 1'b1;
+            reg_state = REG_IDLE;
+          end else if (cfg_cycle - reg_start_cfg > reg_timeout) begin
+            fail($sformatf("reg_ack stays high after reg_req fell, address %h", pin_reg_addr));
+            reg_end = ACCESS_CUT;
+            reg_done = 1'b1;
+            reg_state = REG_IDLE;
+          end
+        end
+        default: reg_state = REG_IDLE;
+      endcase
+      ack_prev = (ack_now === 1'b1);
+    endtask
+
+    task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output access_end_e how);
+      wait (reg_state == REG_IDLE && !reg_cmd_valid);
+      reg_done = 1'b0;
+      reg_cmd_write = write;
+      reg_cmd_addr = addr;
+      reg_cmd_wdata = wdata;
+      reg_cmd_valid = 1'b1;
+      wait (reg_done);
+      rdata = reg_result;
+      how = reg_end;
+    endtask
+
+    task automatic reg_read(input logic [15:0] addr, output logic [31:0] rdata);
+      access_end_e how;
+      reg_access(1'b0, addr, '0, rdata, how);
+      if (how != ACCESS_DONE) fail($sformatf("read of %h did not complete", addr));
+    endtask
+
+    task automatic reg_write_word(input logic [15:0] addr, input logic [31:0] wdata);
+      logic [31:0] rdata;
+      access_end_e how;
+      reg_access(1'b1, addr, wdata, rdata, how);
+      if (how != ACCESS_DONE) fail($sformatf("write of %h did not complete", addr));
+    endtask
+
+    task automatic reg_expect(input logic [15:0] addr, input logic [31:0] mask,
+                              input logic [31:0] value, input string what);
+      logic [31:0] rdata;
+      reg_read(addr, rdata);
+      if ((rdata & mask) !== (value & mask))
+        fail($sformatf("%s (address %h): read %h, expected %h under mask %h", what, addr, rdata, value, mask));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Waiting
+    //--------------------------------------------------------------------------
+
+    task automatic core_wait(input int cycles);
+      repeat (cycles) @(posedge vif.core_clk);
+    endtask
+
+    task automatic cfg_wait(input int cycles);
+      repeat (cycles) @(posedge vif.cfg_clk);
+    endtask
+
+    task automatic drain_lookups(input int limit);
+      longint deadline;
+      bit busy;
+      deadline = cycle + limit;
+      forever begin
+        busy = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (req_pending[p] || outstanding[p].size() > 0) busy = 1'b1;
+        if (!busy) break;
+        if (cycle > deadline) begin
+          fail("lookups did not drain");
+          break;
+        end
+        @(posedge vif.core_clk);
+      end
+    endtask
+
+    task automatic lookups_off();
+      lk_mode = LK_OFF;
+      exact_latency = 1'b0;
+      lk_every = 1;
+      lk_by_port = 1'b0;
+      drain_lookups(2000);
+    endtask
+
+    task automatic wait_ready(input int limit);
+      longint deadline;
+      deadline = cycle + limit;
+      while (ready_wait || !pin_core_rst_n) begin
+        if (cycle > deadline) begin
+          fail($sformatf("lk_req_ready not all high within %0d cycles of the reset release", limit));
+          break;
+        end
+        @(posedge vif.core_clk);
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Resets
+    //--------------------------------------------------------------------------
+
+    bit core_reset_done_flag;
+
+    function automatic void model_core_reset();
+      model.reset();
+      settle_all();
+      picks_known = 1'b1;
+    endfunction
+
+    task automatic core_reset_pulse(input int cycles);
+      @(posedge vif.core_clk);
+      #(core_period * (0.05 + 0.3 * ($urandom % 100) / 100.0));
+      pin_core_rst_n = 1'b0;
+      ->drive;
+      model_core_reset();
+      repeat (cycles) @(posedge vif.core_clk);
+      #(core_period * (0.05 + 0.3 * ($urandom % 100) / 100.0));
+      pin_core_rst_n = 1'b1;
+      ->drive;
+    endtask
+
+    task automatic cfg_reset_pulse(input int cycles);
+      @(posedge vif.cfg_clk);
+      #(cfg_period * (0.05 + 0.3 * ($urandom % 100) / 100.0));
+      pin_cfg_rst_n = 1'b0;
+      ->drive;
+      repeat (cycles) @(posedge vif.cfg_clk);
+      #(cfg_period * (0.05 + 0.3 * ($urandom % 100) / 100.0));
+      pin_cfg_rst_n = 1'b1;
+      ->drive;
+    endtask
+
+    // Assert both pins at one instant, release each at its own minimum
+    task automatic both_reset_pulse();
+      @(posedge vif.core_clk);
+      #(core_period * (0.05 + 0.3 * ($urandom % 100) / 100.0));
+      pin_core_rst_n = 1'b0;
+      pin_cfg_rst_n = 1'b0;
+      ->drive;
+      model_core_reset();
+      fork
+        begin
+          repeat (CORE_RESET_MIN) @(posedge vif.core_clk);
+          #(core_period * (0.05 + 0.3 * ($urandom % 100) / 100.0));
+          pin_core_rst_n = 1'b1;
+          ->drive;
+        end
+        begin
+          repeat (CFG_RESET_MIN) @(posedge vif.cfg_clk);
+          #(cfg_period * (0.05 + 0.3 * ($urandom % 100) / 100.0));
+          pin_cfg_rst_n = 1'b1;
+          ->drive;
+        end
+      join
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Engine control
+    //--------------------------------------------------------------------------
+
+    logic [63:0] expected_lost_events;
+    bit          lost_may_flicker;
+    int          mask_chain;
+  logic [63:0] chain_dests = '1;
+    logic [63:0] members_pool = '1;
+
+    function automatic void set_links(logic [127:0] value);
+      link_up_cmd = value;
+      model.set_link_up(value);
+      note_state();
+    endfunction
+
+    // Run the model's pass where a single pass over the final state is exact
+    function automatic void model_pass();
+      logic [63:0] changed;
+      logic [63:0] lost_now;
+      logic [63:0] unsure;
+      model.run_pass(changed, lost_now, unsure);
+      expected_lost_events |= lost_now;
+      picks_known = (unsure == '0);
+    endfunction
+
+    task automatic send_reach(input int dest, input logic [127:0] mask);
+      reach_t message;
+      message.dest = dest;
+      message.mask = mask;
+      reach_queue.push_back(message);
+    endtask
+
+    task automatic wait_reach_drained(input int limit);
+      longint deadline;
+      deadline = cycle + limit;
+      while (reach_queue.size() > 0) begin
+        if (cycle > deadline) begin
+          fail("reachability messages not accepted in time");
+          break;
+        end
+        @(posedge vif.core_clk);
+      end
+    endtask
+
+    // Wait for repair_done with nothing busy, clearing status as it comes
+    task automatic wait_repair(input int limit, output bit lost_seen, output bit done_seen);
+      logic [31:0] status;
+      logic [31:0] engine;
+      longint deadline;
+      lost_seen = 1'b0;
+      done_seen = 1'b0;
+      deadline = cycle + limit;
+      while (cycle < reach_accept_cycle + 300 || cycle < link_change_cycle + 8) @(posedge vif.core_clk);
+      forever begin
+        while (!irq_level && cycle <= deadline) @(posedge vif.core_clk);
+        if (!irq_level) begin
+          fail($sformatf("repair_done not seen within %0d cycles", limit));
+          reg_read(REG_STATUS, engine);
+          reg_read(REG_IRQ_STATUS, status);
+          note($sformatf("STATUS %h, IRQ_STATUS %h after the wait", engine, status));
+          return;
+        end
+        reg_read(REG_IRQ_STATUS, status);
+        if (status[1:0] == 2'b00) fail("irq high with IRQ_STATUS clear");
+        reg_write_word(REG_IRQ_STATUS, status);
+        if (status[IRQ_DEST_LOST]) lost_seen = 1'b1;
+        if (status[IRQ_REPAIR_DONE]) begin
+          done_seen = 1'b1;
+          reg_read(REG_STATUS, engine);
+          if (!engine[STATUS_PASS_BUSY] && !engine[STATUS_REPAIR_BUSY]) break;
+        end
+      end
+    endtask
+
+    // Read every pick, check it survives, and take it where the model was unsure
+    task automatic read_picks(input bit adopt);
+      logic [31:0] word;
+      bit may_move;
+      for (int d = 0; d < DESTS; d++) begin
+        reg_read(pick_addr(d), word);
+        if (!model.pick_legal(d, word[6:0], word[8]))
+          fail($sformatf("PICK[%0d] = %h: pick %0d reachable %0d does not fit mask %h and link_up %h",
+                         d, word, word[6:0], word[8], model.mask[d], model.link_up));
+        if (adopt) begin
+          may_move = touched[d];
+          model.adopt_pick(d, word[6:0], word[8], may_move);
+        end else if (word[8] !== model.reachable[d] || (word[8] && word[6:0] !== model.pick[d])) begin
+          fail($sformatf("PICK[%0d] = %h, expected pick %0d reachable %0d", d, word,
+                         model.pick[d], model.reachable[d]));
+          model.adopt_pick(d, word[6:0], word[8], 1'b1);
+        end
+      end
+      picks_known = 1'b1;
+    endtask
+
+    task automatic check_lost();
+      logic [63:0] lost;
+      lost = model.lost();
+      reg_expect(REG_LOST_LO, '1, lost[31:0], "LOST_LO");
+      reg_expect(REG_LOST_HI, '1, lost[63:32], "LOST_HI");
+    endtask
+
+    // Finish a repair: picks, lost marks, interrupt, then exact lookups again
+    task automatic converge(input bit certain, input bit pick_check, input int limit);
+      bit lost_seen;
+      bit done_seen;
+      wait_repair(limit, lost_seen, done_seen);
+      if (!certain) begin
+        model_pass();
+        read_picks(1'b1);
+      end else if (pick_check || !picks_known) begin
+        read_picks(!picks_known);
+      end
+      if (certain && !lost_may_flicker && lost_seen != (expected_lost_events != '0))
+        fail($sformatf("dest_lost %0d, expected %0d (destinations lost %h)", lost_seen,
+                       expected_lost_events != '0, expected_lost_events));
+      if (!certain && expected_lost_events != '0 && !lost_seen)
+        fail($sformatf("dest_lost not set, destinations %h were lost", expected_lost_events));
+      expected_lost_events = '0;
+      lost_may_flicker = 1'b0;
+      check_lost();
+      core_wait(4);
+      if (irq_level) fail("irq high after every status bit was cleared");
+      settle_all();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Setup helpers
+    //--------------------------------------------------------------------------
+
+    task automatic write_member(input int group, input logic [63:0] bitmap);
+      reg_write_word(member_addr(group, 0), bitmap[31:0]);
+      model.write_member(group, 0, bitmap[31:0]);
+      note_member(group, bitmap);
+      reg_write_word(member_addr(group, 1), bitmap[63:32]);
+      model.write_member(group, 1, bitmap[63:32]);
+      settle_group(group);
+    endtask
+
+    function automatic void add_populated(int group);
+      foreach (populated[i]) if (populated[i] == group) return;
+      populated.push_back(group);
+      populated_in[slice_of(group)].push_back(group);
+    endfunction
+
+    function automatic logic [63:0] random_members(int count, logic [63:0] allowed);
+      logic [63:0] bitmap;
+      int d;
+      bitmap = '0;
+      for (int i = 0; i < count; i++) begin
+        d = int'($urandom % DESTS);
+        if (allowed[d]) bitmap[d] = 1'b1;
+      end
+      if (bitmap == '0) begin
+        for (int k = 0; k < DESTS; k++) if (allowed[k]) begin bitmap[k] = 1'b1; break; end
+      end
+      return bitmap;
+    endfunction
+
+    function automatic logic [127:0] random_mask(int count);
+      logic [127:0] mask;
+      mask = '0;
+      for (int i = 0; i < count; i++) mask[$urandom % LINKS] = 1'b1;
+      return mask;
+    endfunction
+
+    // Masks whose first survivors from most starts are links 120, 121 and on
+    function automatic logic [127:0] chain_mask(int dest, int chain);
+      logic [127:0] mask;
+      int limit;
+      mask = '0;
+      for (int l = 120; l < 128; l++) if (l < 120 + chain || chance(40)) mask[l] = 1'b1;
+      limit = model.start[dest] < 120 ? model.start[dest] : 0;
+      for (int l = 0; l < limit - 1; l++) if (chance(12)) mask[l] = 1'b1;
+      if (model.reachable[dest] && model.pick[dest] < 120) mask[model.pick[dest]] = 1'b0;
+      return mask;
+    endfunction
+
+    function automatic int common_pick(output int users);
+      int count[LINKS];
+      int best;
+      for (int l = 0; l < LINKS; l++) count[l] = 0;
+      for (int d = 0; d < DESTS; d++) if (model.reachable[d]) count[model.pick[d]]++;
+      best = 0;
+      for (int l = 1; l < LINKS; l++) if (count[l] > count[best]) best = l;
+      users = count[best];
+      return best;
+    endfunction
+
+    task automatic clear_irq_status();
+      reg_write_word(REG_IRQ_STATUS, 32'h3);
+    endtask
+
+    // Check the register map as it stands after a core reset
+    task automatic check_fresh_registers();
+      logic [31:0] word;
+      reg_expect(REG_ID, '1, ID_VALUE, "ID");
+      reg_expect(REG_STATUS, 32'h9, 32'h9, "STATUS after reset");
+      reg_write_word(REG_STATUS, 32'h8);
+      reg_expect(REG_STATUS, 32'h8, 32'h0, "STATUS.reset_seen after write 1 to clear");
+      reg_expect(REG_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after reset");
+      reg_expect(REG_LOST_LO, '1, '1, "LOST_LO after reset");
+      reg_expect(REG_LOST_HI, '1, '1, "LOST_HI after reset");
+      clear_irq_status();
+      reg_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after write 1 to clear");
+      reg_write_word(16'h0007, 32'hA5A5_5A5A);
+      reg_expect(16'h0007, '1, '0, "unlisted address 0x0007");
+      reg_expect(16'h0200, '1, '0, "unlisted address 0x0200");
+      reg_expect(16'h2000, '1, '0, "unlisted address 0x2000");
+      reg_expect(16'h6000, '1, '0, "unlisted address 0x6000");
+      reg_write_word(REG_ID, 32'h0);
+      reg_expect(REG_ID, '1, ID_VALUE, "ID after a write");
+      reg_write_word(REG_IRQ_ENABLE, 32'h3);
+      reg_expect(REG_IRQ_ENABLE, 32'h3, 32'h3, "IRQ_ENABLE");
+      reg_read(REG_REPAIR_CYCLES, word);
+    endtask
+
+    // Reset everything, load masks and members, check every group
+    task automatic bring_up(input int groups, input int members_per_group);
+      int group;
+      logic [63:0] bitmap;
+      bit staged[SLICES];
+      note($sformatf("bring-up with %0d groups", groups));
+      pin_core_rst_n = 1'b0;
+      pin_cfg_rst_n = 1'b0;
+      ->drive;
+      model_core_reset();
+      repeat (CORE_RESET_MIN + 4) @(posedge vif.core_clk);
+      repeat (CFG_RESET_MIN + 1) @(posedge vif.cfg_clk);
+      #(core_period * 0.2);
+      pin_core_rst_n = 1'b1;
+      ->drive;
+      cfg_wait(1);
+      #(cfg_period * 0.25);
+      pin_cfg_rst_n = 1'b1;
+      ->drive;
+      wait_ready(1200);
+      note($sformatf("ready %0d cycles after the core reset release", ready_rise_cycle - release_cycle));
+      check_fresh_registers();
+
+      // Load reachability for every destination
+      for (int d = 0; d < DESTS; d++)
+        send_reach(d, mask_chain > 0 && chain_dests[d] ? chain_mask(d, mask_chain)
+                                                        : random_mask(12) | onehot(7'(pick_range(0, 127))));
+      wait_reach_drained(4000);
+      model_pass();
+      converge(1'b1, 1'b1, 6000);
+
+      // Load members, staging one low half per slice for all its commits
+      for (int slice = 0; slice < SLICES; slice++) staged[slice] = 1'b0;
+      for (int i = 0; i < groups; i++) begin
+        if (populated.size() > i) group = populated[i];
+        else begin
+          group = int'($urandom % GROUPS);
+          while (model.member[group] != '0) group = (group + 1) % GROUPS;
+          add_populated(group);
+        end
+        bitmap = random_members(members_per_group, members_pool);
+        if (!staged[slice_of(group)]) begin
+          if ((bitmap[31:0] & chain_dests[31:0]) == '0) bitmap[pick_range(0, 31)] = 1'b1;
+          reg_write_word(member_addr(group, 0), bitmap[31:0]);
+          model.write_member(group, 0, bitmap[31:0]);
+          staged[slice_of(group)] = 1'b1;
+        end
+        bitmap[31:0] = model.staged_low[slice_of(group)];
+        if (bitmap == '0) bitmap[pick_range(32, 59)] = 1'b1;
+        note_member(group, bitmap);
+        reg_write_word(member_addr(group, 1), bitmap[63:32]);
+        model.write_member(group, 1, bitmap[63:32]);
+        settle_group(group);
+      end
+      settle_all();
+      note("masks and members loaded");
+      scan_all();
+    endtask
+
+    // Look up every group once, four slices per cycle
+    task automatic scan_all();
+      lookups_off();
+      for (int p = 0; p < PORTS; p++) scan_next[p] = 0;
+      lk_ports = 4'hF;
+      exact_latency = 1'b1;
+      lk_mode = LK_SCAN;
+      while (scan_next[0] < 512 || scan_next[1] < 512 || scan_next[2] < 512 || scan_next[3] < 512)
+        @(posedge vif.core_clk);
+      lookups_off();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Shared test steps
+    //--------------------------------------------------------------------------
+
+    // Send one mask per destination and wait for the repair that follows
+    task automatic send_chain_masks(input int chain, input logic [63:0] dests);
+      for (int d = 0; d < DESTS; d++)
+        if (dests[d]) send_reach(d, chain_mask(d, chain));
+      wait_reach_drained(8000);
+      model_pass();
+      converge(1'b1, 1'b0, 12000);
+    endtask
+
+    task automatic restore_links();
+      if (link_up_cmd != '1) begin
+        set_links('1);
+        model_pass();
+        converge(1'b1, 1'b0, 8000);
+      end
+    endtask
+
+    // Count the cycles in which a slice answered nothing during a window
+    function automatic longint slice_gaps(int slice, longint responses_before, longint cycles);
+      return cycles - (slice_responses[slice] - responses_before);
+    endfunction
+
+    function automatic logic [63:0] dests_below(int count);
+      logic [63:0] value;
+      value = '0;
+      for (int d = 0; d < count; d++) value[d] = 1'b1;
+      return value;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Sustained workload: throughput, latency, repair time, second link-downs
+    //--------------------------------------------------------------------------
+
+    task automatic test_workload();
+      int users;
+      int first;
+      int second;
+      longint first_down;
+      longint second_down;
+      longint window_start;
+      longint pin_to_irq;
+      logic [31:0] word;
+      int delays[4] = '{1, 100, 400, 700};
+      realtime activity_start;
+
+      mask_chain = 1;
+      bring_up(GROUPS, 12);
+
+      // Measure the sustained rate with every port busy on four slices
+      note("throughput window");
+      activity_start = $realtime;
+      lk_ports = 4'hF;
+      lk_mode = LK_SPREAD;
+      exact_latency = 1'b1;
+      core_wait(8);
+      window_cycles = 0;
+      window_accepted = 0;
+      window_bad = 1'b0;
+      window_count_on = 1'b1;
+      core_wait(1200);
+      window_count_on = 1'b0;
+      if (window_bad) fail("throughput window had a cycle without four requests to four slices");
+      $display("FIGURE lookups_per_cycle %0.2f", real'(window_accepted) / real'(window_cycles));
+      if (window_accepted != 4 * window_cycles)
+        fail($sformatf("%0d lookups accepted in %0d cycles, expected four per cycle", window_accepted, window_cycles));
+
+      // Take down the link that most destinations use, traffic running
+      first = common_pick(users);
+      note($sformatf("link %0d down, used by %0d destinations", first, users));
+      set_links(link_up_cmd & ~onehot(7'(first)));
+      model_pass();
+      core_wait(3);
+      first_down = link_change_cycle;
+      reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.repair_busy during a repair");
+      converge(1'b1, 1'b1, 6000);
+      pin_to_irq = irq_rise_cycle - first_down;
+      reg_read(REG_REPAIR_CYCLES, word);
+      note($sformatf("repair: link_up change to irq %0d cycles, REPAIR_CYCLES %0d", pin_to_irq, word[15:0]));
+      if (word[15:0] == 0 || pin_to_irq <= longint'(word[15:0]) || pin_to_irq > longint'(word[15:0]) + 16)
+        fail($sformatf("REPAIR_CYCLES %0d does not fit the %0d cycles seen at the pins", word[15:0], pin_to_irq));
+      if (pin_to_irq > REPAIR_LIMIT)
+        fail($sformatf("repair took %0d cycles from the link-down, limit %0d", pin_to_irq, REPAIR_LIMIT));
+      $display("FIGURE repair_cycles %0d", pin_to_irq);
+      $display("FIGURE activity_end_ns %0.1f", $realtime);
+      $display("FIGURE activity_start_ns %0.1f", activity_start);
+      lookups_off();
+      scan_all();
+
+      // Second link-down at several points of a repair
+      foreach (delays[i]) begin
+        restore_links();
+        send_chain_masks(8, '1);
+        first = common_pick(users);
+        second = (first + 1) % LINKS;
+        note($sformatf("second link-down %0d cycles into a repair: links %0d then %0d, %0d users",
+                       delays[i], first, second, users));
+        lk_mode = LK_SPREAD;
+        exact_latency = 1'b1;
+        core_wait(20);
+        set_links(link_up_cmd & ~onehot(7'(first)));
+        core_wait(2);
+        first_down = link_change_cycle;
+        while (cycle < first_down + delays[i] - 1) @(posedge vif.core_clk);
+        set_links(link_up_cmd & ~onehot(7'(second)));
+        model_pass();
+        core_wait(2);
+        second_down = link_change_cycle;
+        if (second_down - first_down != delays[i])
+          note($sformatf("second link-down landed %0d cycles after the first", second_down - first_down));
+        converge(1'b1, 1'b0, 8000);
+        pin_to_irq = irq_rise_cycle - second_down;
+        note($sformatf("repair_cycles %0d from the second link-down, %0d from the first",
+                       pin_to_irq, irq_rise_cycle - first_down));
+        if (pin_to_irq > REPAIR_LIMIT)
+          fail($sformatf("repair took %0d cycles from the second link-down at +%0d, limit %0d",
+                         pin_to_irq, delays[i], REPAIR_LIMIT));
+        lookups_off();
+        scan_all();
+      end
+
+      $display("FIGURE lookup_latency_cycles %0d", worst_exact_latency);
+    endtask
+    //--------------------------------------------------------------------------
+    // Core reset alone: mid-traffic, held valids, transfers in flight
+    //--------------------------------------------------------------------------
+
+    // Rebuild a little state after a core reset
+    task automatic rebuild(input int groups);
+      reg_write_word(REG_IRQ_ENABLE, 32'h3);
+      for (int d = 0; d < DESTS; d++) send_reach(d, random_mask(10) | onehot(7'(pick_range(0, 127))));
+      wait_reach_drained(4000);
+      model_pass();
+      converge(1'b1, 1'b0, 6000);
+      for (int i = 0; i < groups; i++) begin
+        add_populated(int'($urandom % GROUPS));
+        write_member(populated[populated.size() - 1], random_members(6, '1));
+      end
+      settle_all();
+    endtask
+
+    function automatic void forget_populated();
+      populated.delete();
+      for (int s = 0; s < SLICES; s++) populated_in[s].delete();
+    endfunction
+
+    // Checks after a core reset: ready rise, empty link sets, fresh registers
+    task automatic check_after_core_reset(input bit first_access_done);
+      logic [31:0] word;
+      wait_ready(1200);
+      note($sformatf("ports ready %0d cycles after the release", ready_rise_cycle - release_cycle));
+      if (!first_access_done) reg_expect(REG_STATUS, 32'h9, 32'h9, "STATUS after a core reset");
+      reg_write_word(REG_STATUS, 32'h8);
+      reg_expect(REG_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after a core reset");
+      if (populated.size() > 0) begin
+        reg_expect(member_addr(populated[0], 0), '1, '0, "MEMBER low half after the clear");
+        reg_expect(member_addr(populated[0], 1), '1, '0, "MEMBER high half after the clear");
+      end
+      forget_populated();
+      scan_all();
+    endtask
+
+    task automatic test_reset_core();
+      logic [31:0] rdata;
+      access_end_e how;
+      longint ref_read;
+      longint ref_write;
+      longint offset;
+      longint span;
+      bit is_write;
+      bit must_abort;
+      int group;
+
+      bring_up(24, 6);
+
+      // Reset in mid-traffic with every valid held
+      for (int trial = 0; trial < 5; trial++) begin
+        note($sformatf("core reset in mid-traffic, trial %0d", trial));
+        lk_mode = LK_RANDOM;
+        lk_rate = 100;
+        lk_ports = 4'hF;
+        send_reach(int'($urandom % DESTS), random_mask(8) | 128'h1);
+        send_reach(int'($urandom % DESTS), random_mask(8) | 128'h2);
+        if (trial >= 2) begin
+          set_links(link_up_cmd & ~onehot(7'(common_pick(span))));
+          model_pass();
+        end
+        core_wait(pick_range(20, 400));
+        core_reset_pulse(CORE_RESET_MIN);
+        reg_read(REG_STATUS, rdata);
+        if (rdata == ABORTED_RDATA)
+          fail("STATUS read raised in the first cycle after the core reset was aborted");
+        else if (rdata[STATUS_INIT_DONE] !== 1'b1 || rdata[STATUS_RESET_SEEN] !== 1'b1)
+          fail($sformatf("STATUS %h in the first access after the core reset, init_done and reset_seen expected", rdata));
+        set_links('1);
+        check_after_core_reset(1'b1);
+        wait_reach_drained(2000);
+        rebuild(4);
+        lookups_off();
+        scan_all();
+      end
+
+      // Reference access times without a reset
+      lk_mode = LK_RANDOM;
+      lk_rate = 50;
+      reg_read(REG_ID, rdata);
+      ref_read = reg_ack_cycle - reg_rise_cycle;
+      group = populated[0];
+      reg_write_word(member_addr(group, 0), model.member[group][31:0]);
+      reg_write_word(member_addr(group, 1), model.member[group][63:32]);
+      ref_write = reg_ack_cycle - reg_rise_cycle;
+      note($sformatf("reference access times: read %0d, member commit %0d core cycles", ref_read, ref_write));
+
+      // Core reset in each cycle of a read and of a member commit
+      for (int trial = 0; trial < 28; trial++) begin
+        is_write = trial % 2;
+        span = is_write ? ref_write : ref_read;
+        offset = (trial / 2) * (span + 30) / 14 + pick_range(0, 2);
+        must_abort = offset + 45 <= span;
+        if (populated.size() == 0) rebuild(2);
+        group = populated[0];
+        if (is_write) begin
+          reg_write_word(member_addr(group, 0), 32'h0000_0F0F);
+          model.write_member(group, 0, 32'h0000_0F0F);
+          note_member(group, {32'h00F0_0000, 32'h0000_0F0F});
+        end
+        fork
+          reg_access(is_write, is_write ? member_addr(group, 1) : REG_ID, 32'h00F0_0000, rdata, how);
+          begin
+            wait (reg_state == REG_WAIT_ACK);
+            repeat (offset) @(posedge vif.core_clk);
+            core_reset_pulse(CORE_RESET_MIN);
+          end
+        join
+        if (how != ACCESS_DONE)
+          fail($sformatf("%s with a core reset %0d cycles in never completed", is_write ? "commit" : "read", offset));
+        else if (must_abort && rdata !== ABORTED_RDATA)
+          fail($sformatf("%s with a core reset %0d cycles in (of %0d): reg_rdata %h, expected %h",
+                         is_write ? "member commit" : "ID read", offset, span, rdata, ABORTED_RDATA));
+        else if (!is_write && rdata !== ABORTED_RDATA && rdata !== ID_VALUE)
+          fail($sformatf("ID read with a core reset %0d cycles in returned %h", offset, rdata));
+        reg_expect(REG_ID, '1, ID_VALUE, "first access after an aborted one");
+        if (is_write) begin
+          reg_expect(member_addr(group, 0), '1, '0, "aborted commit after the clear, low half");
+          reg_expect(member_addr(group, 1), '1, '0, "aborted commit after the clear, high half");
+        end
+        check_after_core_reset(1'b0);
+        if (trial % 7 == 6) rebuild(2);
+        else begin
+          add_populated(group);
+          reg_write_word(REG_IRQ_ENABLE, 32'h3);
+        end
+      end
+      lookups_off();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Configuration reset alone in each cycle of a transfer
+    //--------------------------------------------------------------------------
+
+    task automatic test_reset_cfg();
+      logic [31:0] rdata;
+      logic [31:0] seen;
+      access_end_e how;
+      int group;
+      int other;
+      int kind;
+      logic [63:0] earlier;
+      logic [63:0] later;
+      logic [63:0] final_bitmap;
+      bit landed;
+
+      bring_up(24, 6);
+      lk_mode = LK_RANDOM;
+      lk_rate = 60;
+      lk_ports = 4'hF;
+      reg_read(member_addr(populated[0], 0), rdata);
+      note($sformatf("reference member read %0d cfg cycles", worst_access_cfg));
+
+      for (int trial = 0; trial < 48; trial++) begin
+        kind = trial % 4;
+        group = populated[trial % populated.size()];
+        other = populated[(trial + 5) % populated.size()];
+        earlier = model.member[group];
+        later = earlier ^ (64'h1 << (trial % 64)) ^ 64'h8000_0000_0000_0000;
+        if (kind == 2) begin
+          lk_mode = LK_SLICE;
+          lk_slice = slice_of(group);
+        end else begin
+          lk_mode = LK_RANDOM;
+        end
+        if (kind == 1) begin
+          reg_write_word(member_addr(group, 0), later[31:0]);
+          model.write_member(group, 0, later[31:0]);
+          note_member(group, later);
+        end
+        fork
+          case (kind)
+            0: reg_access(1'b0, member_addr(group, trial % 2), '0, rdata, how);
+            1: reg_access(1'b1, member_addr(group, 1), later[63:32], rdata, how);
+            2: reg_access(1'b0, linkset_addr(group, trial % 4), '0, rdata, how);
+            default: reg_access(1'b1, member_addr(group, 0), later[31:0], rdata, how);
+          endcase
+          begin
+            wait (reg_state == REG_WAIT_ACK);
+            repeat (trial / 4) @(negedge vif.cfg_clk);
+            cfg_reset_pulse(CFG_RESET_MIN);
+          end
+        join
+
+        // A completed read returns its own data
+        if (how == ACCESS_DONE && kind == 0 && rdata !== model.member_word(group, trial % 2))
+          fail($sformatf("member read before a cfg reset returned %h, expected %h", rdata, model.member_word(group, trial % 2)));
+        if (how == ACCESS_DONE && kind == 2 && rdata !== model.linkset_word(group, trial % 4))
+          fail($sformatf("link-set read before a cfg reset returned %h, expected %h", rdata, model.linkset_word(group, trial % 4)));
+
+        // The first access after the release returns its own data
+        reg_read(member_addr(other, 1), seen);
+        if (seen !== model.member_word(other, 1))
+          fail($sformatf("first read after a cfg reset %0d cycles into a %s returned %h, expected %h",
+                         trial / 4, kind == 1 || kind == 3 ? "write" : "read", seen, model.member_word(other, 1)));
+
+        // A commit lands once or not at all
+        if (kind == 1) begin
+          reg_read(member_addr(group, 1), seen);
+          landed = (seen === later[63:32]);
+          if (!landed && seen !== earlier[63:32])
+            fail($sformatf("member high half %h after a cut commit, expected %h or %h", seen, earlier[63:32], later[63:32]));
+          if (landed) model.write_member(group, 1, later[63:32]);
+          else model.member[group] = earlier;
+          note_member(group, model.member[group]);
+        end
+
+        // Write again and check that nothing older lands after it
+        final_bitmap = random_members(6, '1);
+        write_member(group, final_bitmap);
+        reg_expect(member_addr(group, 0), '1, final_bitmap[31:0], "member low half after a rewrite");
+        reg_expect(member_addr(group, 1), '1, final_bitmap[63:32], "member high half after a rewrite");
+        settle_all();
+      end
+      lookups_off();
+      scan_all();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Both resets together from a random point of a transfer
+    //--------------------------------------------------------------------------
+
+    task automatic test_reset_both();
+      logic [31:0] rdata;
+      access_end_e how;
+      int group;
+
+      bring_up(16, 6);
+      for (int trial = 0; trial < 12; trial++) begin
+        note($sformatf("both resets, trial %0d", trial));
+        lk_mode = LK_RANDOM;
+        lk_rate = 100;
+        lk_ports = 4'hF;
+        send_reach(int'($urandom % DESTS), random_mask(8) | 128'h4);
+        if (populated.size() == 0) rebuild(4);
+        group = populated[$urandom % populated.size()];
+        fork
+          reg_access(trial % 2, trial % 2 ? member_addr(group, 0) : member_addr(group, 1),
+                     32'h1234_5678, rdata, how);
+          begin
+            wait (reg_state == REG_WAIT_ACK);
+            repeat (trial) @(posedge vif.cfg_clk);
+            #(cfg_period * 0.01 * ($urandom % 90));
+            both_reset_pulse();
+          end
+        join
+        reg_read(REG_STATUS, rdata);
+        if (rdata == ABORTED_RDATA)
+          fail("access raised in the first cycle after both resets was aborted");
+        else if (rdata[STATUS_INIT_DONE] !== 1'b1 || rdata[STATUS_RESET_SEEN] !== 1'b1)
+          fail($sformatf("STATUS %h in the first access after both resets", rdata));
+        reg_expect(REG_ID, '1, ID_VALUE, "ID after both resets");
+        check_after_core_reset(1'b1);
+        wait_reach_drained(2000);
+        rebuild(4);
+      end
+      lookups_off();
+    endtask
+    //--------------------------------------------------------------------------
+    // Contention: ports on one slice, read-back against lookups, sweep writes
+    //--------------------------------------------------------------------------
+
+    // Time one register read in core cycles
+    task automatic timed_read(input logic [15:0] addr, output logic [31:0] rdata, output longint cycles);
+      reg_read(addr, rdata);
+      cycles = reg_ack_cycle - reg_rise_cycle;
+    endtask
+
+    task automatic test_contention();
+      logic [31:0] rdata;
+      longint quiet;
+      longint loaded;
+      longint earlier;
+      int target;
+      int readback;
+      int group;
+      int counts[PORTS];
+      int low;
+      int high;
+      int users;
+      logic [63:0] bitmap;
+      bit seen[PORTS];
+
+      for (int i = 0; i < 64; i++) add_populated(group_at(0, i));
+      bring_up(64 + 48, 8);
+
+      // Four ports on one slice: round-robin, order and rate
+      note("four ports on slice 0");
+      for (int p = 0; p < PORTS; p++) counts[p] = int'(accepted_count[p]);
+      earlier = slice_responses[0];
+      for (int s = 0; s < SLICES; s++) slice_order[s].delete();
+      slice_order_on = 1'b1;
+      lk_mode = LK_SLICE;
+      lk_slice = 0;
+      lk_ports = 4'hF;
+      core_wait(600);
+      slice_order_on = 1'b0;
+      lookups_off();
+      low = 1 << 30;
+      high = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        counts[p] = int'(accepted_count[p]) - counts[p];
+        if (counts[p] < low) low = counts[p];
+        if (counts[p] > high) high = counts[p];
+      end
+      note($sformatf("grants per port %0d %0d %0d %0d, slice 0 answered %0d", counts[0], counts[1],
+                     counts[2], counts[3], slice_responses[0] - earlier));
+      if (high - low > 2) fail($sformatf("round-robin unfair: grants per port from %0d to %0d", low, high));
+      if (slice_responses[0] - earlier < 580) fail("slice 0 answered fewer than one lookup per cycle");
+      for (int i = 8; i + 4 <= slice_order[0].size() - 8; i += 4) begin
+        for (int p = 0; p < PORTS; p++) seen[p] = 1'b0;
+        for (int k = 0; k < 4; k++) seen[slice_order[0][i + k]] = 1'b1;
+        if (!(seen[0] && seen[1] && seen[2] && seen[3])) begin
+          fail($sformatf("four consecutive grants on slice 0 from response %0d miss a port", i));
+          break;
+        end
+      end
+
+      // Read back a row of the SRAM that every port hammers
+      target = group_at(0, 10);
+      readback = group_at(0, 12);
+      timed_read(linkset_addr(readback, 0), rdata, quiet);
+      if (rdata !== model.linkset_word(readback, 0)) fail("LINKSET read-back in a quiet engine");
+      lk_groups.delete();
+      lk_groups.push_back(target);
+      lk_mode = LK_GROUPS;
+      core_wait(20);
+      for (int w = 0; w < 4; w++) begin
+        timed_read(linkset_addr(readback, w), rdata, loaded);
+        note($sformatf("LINKSET read-back under a hammered SRAM: %0d core cycles, %0d quiet", loaded, quiet));
+        if (rdata !== model.linkset_word(readback, w))
+          fail($sformatf("LINKSET word %0d of group %0d read %h, expected %h", w, readback, rdata,
+                         model.linkset_word(readback, w)));
+        if (loaded > quiet + ACCESS_CORE_BOUND)
+          fail($sformatf("read-back against lookups took %0d core cycles, bound %0d", loaded, quiet + ACCESS_CORE_BOUND));
+      end
+      for (int w = 0; w < 4; w++) begin
+        timed_read(member_addr(readback, w % 2), rdata, loaded);
+        if (rdata !== model.member_word(readback, w % 2)) fail("member read under a hammered slice");
+      end
+      lookups_off();
+
+      // Member reads and commits against a running sweep
+      note("member accesses during a sweep");
+      lk_mode = LK_RANDOM;
+      lk_rate = 70;
+      set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
+      model_pass();
+      core_wait(150);
+      for (int i = 0; i < 6; i++) begin
+        group = populated[$urandom % populated.size()];
+        reg_expect(member_addr(group, i % 2), '1, model.member_word(group, i % 2), "member read during a sweep");
+        bitmap = random_members(8, '1);
+        write_member(group, bitmap);
+      end
+      converge(1'b1, 1'b0, 6000);
+      lookups_off();
+      scan_all();
+
+      // Two pending writes on one edge: lookups on both SRAMs of the written bank
+      note("pending writes of both parities against lookups");
+      write_member(group_at(0, 20), model.member[group_at(0, 20)]);
+      write_member(group_at(0, 21), model.member[group_at(0, 21)]);
+      for (int round = 0; round < 4; round++) begin
+        restore_links();
+        send_chain_masks(8, '1);
+        lk_groups.delete();
+        lk_groups.push_back(group_at(0, 20));
+        lk_groups.push_back(group_at(0, 21));
+        if (round >= 2) lk_groups.push_back(group_at(0, 30 + round));
+        lk_mode = LK_GROUPS;
+        lk_ports = round == 1 ? 4'b0011 : 4'hF;
+        set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
+        model_pass();
+        converge(1'b1, 1'b0, 20000);
+        lookups_off();
+        lk_ports = 4'hF;
+        scan_all();
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Link changes during repairs: extend to a finished slice, flapping
+    //--------------------------------------------------------------------------
+
+    task automatic test_relink();
+      int hammer;
+      int users;
+      int first;
+      longint first_down;
+      longint earlier;
+      longint gaps;
+      logic [127:0] flaps;
+      int link;
+      int flap_lengths[5] = '{1, 2, 5, 50, 200};
+
+      // Slice 0 holds groups of heavy destinations at even indices, others few
+      mask_chain = 8;
+      members_pool = dests_below(60);
+      for (int i = 0; i < 64; i++) add_populated(group_at(0, 2 * i));
+      bring_up(64 + 60, 8);
+      for (int d = 60; d < DESTS; d++) send_reach(d, random_mask(10) & ~{8'hFF, 120'h0} | 128'h1);
+      wait_reach_drained(2000);
+      model_pass();
+      converge(1'b1, 1'b0, 6000);
+      settle_all();
+
+      // Give the hammered group a version opposite to every other group
+      hammer = group_at(0, 200);
+      write_member(hammer, 64'hF000_0000_0000_0000);
+      write_member(hammer, 64'hF000_0000_0000_0000);
+      scan_all();
+
+      // Sweep message to slices that finished their lap while slice 0 still sweeps
+      note("second link-down after slices 1 to 3 finished their lap");
+      lk_groups.delete();
+      lk_groups.push_back(hammer);
+      lk_mode = LK_GROUPS;
+      lk_ports = 4'hF;
+      core_wait(10);
+      first = common_pick(users);
+      set_links(link_up_cmd & ~onehot(7'(first)));
+      core_wait(2);
+      first_down = link_change_cycle;
+      while (cycle < first_down + 900) @(posedge vif.core_clk);
+      earlier = slice_responses[0];
+      set_links(link_up_cmd & ~onehot(7'((first + 1) % LINKS)));
+      model_pass();
+      core_wait(300);
+      gaps = slice_gaps(0, earlier, 300);
+      note($sformatf("slice 0 withheld %0d grants in the 300 cycles after the second link-down", gaps));
+      if (gaps == 0) note("slice 0 showed no sweep contention after the second link-down");
+      converge(1'b1, 1'b1, 40000);
+      note($sformatf("repair done %0d cycles after the first link-down", irq_rise_cycle - first_down));
+      lookups_off();
+      scan_all();
+
+      // Flapping links during repairs, picks read back where the pass order decides
+      restore_links();
+      lk_mode = LK_SPREAD;
+      exact_latency = 1'b1;
+      foreach (flap_lengths[i]) begin
+        link = common_pick(users);
+        note($sformatf("link %0d flaps down for %0d cycles", link, flap_lengths[i]));
+        set_links(link_up_cmd & ~onehot(7'(link)));
+        core_wait(flap_lengths[i]);
+        set_links(link_up_cmd | onehot(7'(link)));
+        lost_may_flicker = 1'b1;
+        converge(1'b0, 1'b1, 8000);
+        core_wait(20);
+      end
+      note("three links toggling for 600 cycles");
+      flaps = '0;
+      for (int k = 0; k < 3; k++) flaps[(common_pick(users) + 3 * k) % LINKS] = 1'b1;
+      for (int t = 0; t < 600; t += 0) begin
+        link = pick_range(7, 40);
+        core_wait(link);
+        t += link;
+        set_links(link_up_cmd ^ (flaps & random_mask(2)));
+      end
+      set_links(link_up_cmd | flaps);
+      lost_may_flicker = 1'b1;
+      converge(1'b0, 1'b1, 8000);
+      for (int k = 0; k < 4; k++) begin
+        note($sformatf("random second link-down %0d", k));
+        set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
+        core_wait(pick_range(1, 900));
+        set_links(link_up_cmd & ~onehot(7'(pick_range(0, 127))));
+        model_pass();
+        converge(1'b1, 1'b0, 8000);
+        restore_links();
+      end
+      lookups_off();
+      scan_all();
+    endtask
+    //--------------------------------------------------------------------------
+    // Reachability: lost destinations, messages during passes
+    //--------------------------------------------------------------------------
+
+    task automatic test_reach();
+      logic [31:0] rdata;
+      int dest;
+      int link;
+      int users;
+      int other;
+
+      bring_up(64, 8);
+      lk_mode = LK_RANDOM;
+      lk_rate = 60;
+      lk_ports = 4'hF;
+
+      // A destination with no link left raises dest_lost
+      dest = 5;
+      note("destination 5 loses every link by message");
+      send_reach(dest, '0);
+      wait_reach_drained(500);
+      model_pass();
+      converge(1'b1, 1'b1, 6000);
+
+      // Only dest_lost enabled: repair_done alone keeps irq low
+      reg_write_word(REG_IRQ_ENABLE, 32'h2);
+      link = pick_range(0, 127);
+      send_reach(dest, onehot(7'(link)));
+      wait_reach_drained(500);
+      model_pass();
+      core_wait(600);
+      if (irq_level) fail("irq high with only dest_lost enabled and no destination lost");
+      set_links(link_up_cmd & ~onehot(7'(link)));
+      model_pass();
+      core_wait(400);
+      if (!irq_level) fail("irq low after a destination lost its last link with dest_lost enabled");
+      reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.dest_lost");
+      reg_write_word(REG_IRQ_ENABLE, 32'h3);
+      lost_may_flicker = 1'b1;
+      converge(1'b1, 1'b1, 6000);
+      set_links(link_up_cmd | onehot(7'(link)));
+      model_pass();
+      converge(1'b1, 1'b1, 6000);
+
+      // A message accepted just after a pass started
+      for (int k = 0; k < 48; k += 2) begin
+        dest = (k < 24) ? 5 : 40 + k / 4;
+        link = pick_range(0, 127);
+        while (link == model.pick[dest] || (model.mask[dest] & onehot(7'(link))) != '0) link = pick_range(0, 127);
+        set_links(link_up_cmd ^ onehot(7'(pick_range(0, 127)) & ~model.mask[dest]));
+        core_wait(k);
+        send_reach(dest, (model.mask[dest] & ~onehot(model.pick[dest])) | onehot(7'(link)));
+        wait_reach_drained(500);
+        model_pass();
+        converge(1'b1, 1'b0, 6000);
+        reg_expect(pick_addr(dest), model.reachable[dest] ? 32'h17F : 32'h100, model.pick_word(dest),
+                   $sformatf("PICK[%0d] after a message %0d cycles into a pass", dest, k));
+      end
+      lookups_off();
+      scan_all();
+
+      // Random messages and link changes during passes
+      lk_mode = LK_RANDOM;
+      for (int burst = 0; burst < 4; burst++) begin
+        note($sformatf("random reachability burst %0d", burst));
+        for (int i = 0; i < 24; i++) begin
+          core_wait(pick_range(0, 60));
+          if (chance(25)) set_links(link_up_cmd ^ onehot(7'(pick_range(0, 127))));
+          case ($urandom % 6)
+            0: send_reach(int'($urandom % DESTS), '0);
+            1: send_reach(int'($urandom % DESTS), onehot(7'(pick_range(0, 127))));
+            default: send_reach(int'($urandom % DESTS), random_mask(pick_range(1, 20)));
+          endcase
+          if (i == 12) begin
+            set_links(link_up_cmd ^ onehot(7'(pick_range(0, 127))));
+            send_reach(int'($urandom % DESTS), random_mask(6));
+          end
+        end
+        wait_reach_drained(2000);
+        lost_may_flicker = 1'b1;
+        converge(1'b0, 1'b1, 8000);
+        lookups_off();
+        scan_all();
+        lk_mode = LK_RANDOM;
+        set_links('1);
+        model_pass();
+        lost_may_flicker = 1'b1;
+        converge(1'b0, 1'b0, 6000);
+      end
+      lookups_off();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Member writes: after convergence, during a sweep, against the sweep order
+    //--------------------------------------------------------------------------
+
+    // First traced response of a group that differs from a given set
+    function automatic longint first_change(int group, logic [127:0] old_links, longint later);
+      foreach (trace_log[i])
+        if (trace_log[i].group == group && trace_log[i].accepted >= later && trace_log[i].links !== old_links)
+          return trace_log[i].accepted;
+      return -1;
+    endfunction
+
+    // Once a traced group shows a set, it never shows an older one again
+    task automatic check_monotonic(int group, logic [127:0] newest, longint later);
+      bit reached;
+      reached = 1'b0;
+      foreach (trace_log[i]) begin
+        if (trace_log[i].group != group || trace_log[i].accepted < later) continue;
+        if (trace_log[i].links === newest) reached = 1'b1;
+        else if (reached)
+          fail($sformatf("group %0d returned %h after the newest set %h (accepted %0d)", group,
+                         trace_log[i].links, newest, trace_log[i].accepted));
+      end
+    endtask
+
+    // Every lookup accepted from a cycle on returns one set
+    task automatic check_from(int group, logic [127:0] links, longint from);
+      foreach (trace_log[i])
+        if (trace_log[i].group == group && trace_log[i].accepted >= from && trace_log[i].links !== links)
+          fail($sformatf("group %0d lookup accepted at %0d, after reg_ack at %0d, returned %h, expected %h",
+                         group, trace_log[i].accepted, from, trace_log[i].links, links));
+    endtask
+
+    task automatic commit_traced(input int group, input logic [63:0] bitmap, output longint rise, output longint ack);
+      reg_write_word(member_addr(group, 0), bitmap[31:0]);
+      rise = reg_rise_cycle;
+      model.write_member(group, 0, bitmap[31:0]);
+      note_member(group, bitmap);
+      reg_write_word(member_addr(group, 1), bitmap[63:32]);
+      model.write_member(group, 1, bitmap[63:32]);
+      ack = reg_ack_cycle;
+      settle_group(group);
+    endtask
+
+    function automatic bit seen_set(int group, logic [127:0] links, longint later);
+      foreach (trace_log[i])
+        if (trace_log[i].group == group && trace_log[i].accepted >= later && trace_log[i].links === links)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A bitmap whose fold differs from the current one
+    function automatic logic [63:0] changed_bitmap(int group);
+      logic [63:0] bitmap;
+      logic [127:0] now;
+      now = model.link_set(group);
+      for (int tries = 0; tries < 200; tries++) begin
+        bitmap = model.member[group] ^ (64'h1 << ($urandom % DESTS));
+        if (bitmap != '0 && model.fold(bitmap) != now) return bitmap;
+      end
+      return model.member[group] ^ 64'h1;
+    endfunction
+
+    task automatic test_member();
+      longint rise;
+      longint ack;
+      longint shown;
+      longint down;
+      longint probe_low;
+      longint probe_high;
+      longint commit_flip;
+      real slope;
+      int group;
+      int index;
+      int users;
+      int delta;
+      int used[int];
+      int before_first;
+      int sweep_first;
+      logic [63:0] bitmap;
+      logic [63:0] old_bitmap;
+      logic [127:0] old_links;
+      logic [127:0] sweep_links;
+      longint predicted;
+      longint now_cycle;
+      logic [31:0] rdata;
+
+      mask_chain = 8;
+      chain_dests = dests_below(32);
+      for (int i = 0; i < 192; i++) add_populated(group_at(1, i));
+      bring_up(192 + 32, 8);
+
+      // Add, remove and clear members of group 100 after convergence
+      note("member changes after convergence");
+      group = 100;
+      add_populated(group);
+      trace_log.delete();
+      trace_on[group] = 1'b1;
+      lk_groups.delete();
+      lk_groups.push_back(group);
+      lk_groups.push_back(group_at(2, 7));
+      lk_mode = LK_GROUPS;
+      lk_ports = 4'hF;
+      for (int step = 0; step < 6; step++) begin
+        old_links = model.link_set(group);
+        bitmap = step == 4 ? 64'h0 : changed_bitmap(group);
+        commit_traced(group, bitmap, rise, ack);
+        core_wait(30);
+        check_monotonic(group, model.link_set(group), rise);
+        check_from(group, model.link_set(group), ack);
+        if (model.link_set(group) != old_links && first_change(group, old_links, rise) < 0)
+          fail($sformatf("group %0d never showed its new set after the commit", group));
+      end
+
+      // Staged low half: reads return the stored bitmap, staging is per slice
+      old_bitmap = model.member[group];
+      reg_write_word(member_addr(group, 0), 32'hDEAD_BEEF);
+      model.write_member(group, 0, 32'hDEAD_BEEF);
+      reg_expect(member_addr(group, 0), '1, old_bitmap[31:0], "MEMBER low half while a new one is staged");
+      reg_write_word(member_addr(group_at(1, 3), 0), 32'h0000_00F0);
+      model.write_member(group_at(1, 3), 0, 32'h0000_00F0);
+      reg_write_word(member_addr(group_at(1, 3), 1), 32'h0);
+      model.write_member(group_at(1, 3), 1, 32'h0);
+      settle_group(group_at(1, 3));
+      note_member(group, {32'h0000_0003, 32'hDEAD_BEEF});
+      reg_write_word(member_addr(group, 1), 32'h0000_0003);
+      model.write_member(group, 1, 32'h0000_0003);
+      settle_group(group);
+      reg_expect(member_addr(group, 0), '1, 32'hDEAD_BEEF, "MEMBER low half committed from its own slice");
+      trace_on[group] = 1'b0;
+      lookups_off();
+
+      // Commits during a sweep and a torn pair across it
+      note("member commits during a sweep");
+      lk_mode = LK_RANDOM;
+      lk_rate = 50;
+      set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
+      model_pass();
+      core_wait(200);
+      group = group_at(1, 150);
+      old_bitmap = model.member[group];
+      bitmap = changed_bitmap(group);
+      reg_write_word(member_addr(group, 0), bitmap[31:0]);
+      model.write_member(group, 0, bitmap[31:0]);
+      reg_expect(member_addr(group, 0), '1, old_bitmap[31:0], "stored low half during a sweep");
+      for (int i = 0; i < 3; i++) begin
+        index = 190 - i;
+        write_member(group_at(1, index), changed_bitmap(group_at(1, index)));
+      end
+      reg_write_word(member_addr(group, 0), bitmap[31:0]);
+      note_member(group, bitmap);
+      reg_write_word(member_addr(group, 1), bitmap[63:32]);
+      model.write_member(group, 1, bitmap[63:32]);
+      settle_group(group);
+      converge(1'b1, 1'b0, 6000);
+      lookups_off();
+      scan_all();
+
+      // Calibrate the commit time and the sweep order in slice 1
+      note("calibrating commit and sweep timing");
+      group = group_at(1, 100);
+      trace_log.delete();
+      trace_on[group] = 1'b1;
+      lk_groups.delete();
+      lk_groups.push_back(group);
+      lk_mode = LK_GROUPS;
+      lk_ports = 4'b0001;
+      old_links = model.link_set(group);
+      commit_traced(group, changed_bitmap(group), rise, ack);
+      core_wait(20);
+      shown = first_change(group, old_links, rise);
+      commit_flip = shown + VERSION_READ_OFFSET - rise;
+      trace_on[group] = 1'b0;
+      lookups_off();
+      note($sformatf("commit flip about %0d cycles after the low-half request rises", commit_flip));
+
+      trace_log.delete();
+      trace_on[group_at(1, 40)] = 1'b1;
+      trace_on[group_at(1, 140)] = 1'b1;
+      lk_groups.delete();
+      lk_groups.push_back(group_at(1, 40));
+      lk_groups.push_back(group_at(1, 140));
+      lk_by_port = 1'b1;
+      lk_every = 4;
+      lk_ports = 4'b0011;
+      lk_mode = LK_GROUPS;
+      old_links = model.link_set(group_at(1, 40));
+      sweep_links = model.link_set(group_at(1, 140));
+      set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
+      model_pass();
+      core_wait(2);
+      down = link_change_cycle;
+      converge(1'b1, 1'b0, 6000);
+      probe_low = first_change(group_at(1, 40), old_links, down) + VERSION_READ_OFFSET - down;
+      probe_high = first_change(group_at(1, 140), sweep_links, down) + VERSION_READ_OFFSET - down;
+      trace_on[group_at(1, 40)] = 1'b0;
+      trace_on[group_at(1, 140)] = 1'b0;
+      lookups_off();
+      slope = real'(probe_high - probe_low) / 100.0;
+      note($sformatf("sweep reaches index 40 at +%0d and index 140 at +%0d after the link-down", probe_low, probe_high));
+      if (slope < 0.9 || slope > 1.3) begin
+        note("sweep order is not ascending between the probes, index 40 alone sets the timing");
+        slope = 1.0;
+      end
+
+      // Commit right behind and right ahead of the sweep of the same group
+      before_first = 0;
+      sweep_first = 0;
+      for (int trial = 0; trial < 16; trial++) begin
+        delta = -16 + 2 * trial;
+        void'(common_pick(users));
+        if (users < 20) begin
+          restore_links();
+          send_chain_masks(8, chain_dests);
+        end
+        set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
+        model_pass();
+        core_wait(2);
+        down = link_change_cycle;
+        while (cycle < down + probe_low + 40 - commit_flip - 6) @(posedge vif.core_clk);
+        @(posedge vif.cfg_clk);
+        predicted = cycle + longint'(cfg_period / core_period / 2.0) + commit_flip;
+        index = 40 + int'(real'(predicted - delta - down - probe_low) / slope);
+        if (index < 0 || index > 191) begin
+          note($sformatf("commit offset %0d falls outside the populated groups", delta));
+          converge(1'b1, 1'b0, 6000);
+          continue;
+        end
+        group = group_at(1, index);
+        old_bitmap = model.member[group];
+        old_links = model.link_set(group);
+        sweep_links = model.fold(old_bitmap);
+        trace_log.delete();
+        trace_on[group] = 1'b1;
+        lk_groups.delete();
+        lk_groups.push_back(group);
+        lk_ports = 4'b0001;
+        lk_every = 4;
+        lk_mode = LK_GROUPS;
+        bitmap = changed_bitmap(group);
+        commit_traced(group, bitmap, rise, ack);
+        if (sweep_links != old_links && sweep_links != model.link_set(group) && seen_set(group, sweep_links, down))
+          sweep_first++;
+        else
+          before_first++;
+        note($sformatf("commit of group %0d planned %0d cycles after its sweep fold, flip expected at +%0d, acknowledged at +%0d",
+                       group, delta, predicted - down, ack - down));
+        converge(1'b1, 1'b0, 6000);
+        check_monotonic(group, model.link_set(group), ack);
+        check_from(group, model.link_set(group), ack);
+        if (trace_log.size() > 0 && trace_log[trace_log.size() - 1].links !== model.link_set(group))
+          fail($sformatf("group %0d ended with %h, expected %h", group, trace_log[trace_log.size() - 1].links,
+                         model.link_set(group)));
+        trace_on[group] = 1'b0;
+        lookups_off();
+      end
+      note($sformatf("commits seen after the sweep fold: %0d, before or with it: %0d", sweep_first, before_first));
+      scan_all();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Random mix of every stimulus
+    //--------------------------------------------------------------------------
+
+    task automatic test_random();
+      logic [31:0] rdata;
+      int group;
+      int dest;
+      int users;
+
+      bring_up(160, 8);
+      for (int round = 0; round < 8; round++) begin
+        note($sformatf("random round %0d", round));
+        lk_mode = chance(50) ? LK_RANDOM : LK_SPREAD;
+        lk_rate = pick_range(20, 100);
+        exact_latency = 1'b0;
+        for (int action = 0; action < 14; action++) begin
+          case ($urandom % 8)
+            0: set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
+            1: set_links(link_up_cmd | onehot(7'(pick_range(0, 127))) | random_mask(4));
+            2: send_reach(int'($urandom % DESTS), random_mask(pick_range(0, 16)));
+            3: begin
+              group = populated[$urandom % populated.size()];
+              write_member(group, chance(10) ? 64'h0 : random_members(8, '1));
+            end
+            4: begin
+              group = populated[$urandom % populated.size()];
+              reg_expect(member_addr(group, 1), '1, model.member_word(group, 1), "member read");
+            end
+            5: begin
+              dest = int'($urandom % DESTS);
+              reg_read(pick_addr(dest), rdata);
+            end
+            6: begin
+              reg_read(REG_STATUS, rdata);
+              if (rdata[STATUS_INIT_DONE] !== 1'b1) fail("STATUS.init_done low in operation");
+            end
+            default: core_wait(pick_range(1, 300));
+          endcase
+          core_wait(pick_range(0, 80));
+        end
+        wait_reach_drained(3000);
+        lost_may_flicker = 1'b1;
+        converge(1'b0, 1'b1, 12000);
+        group = populated[$urandom % populated.size()];
+        reg_expect(linkset_addr(group, round % 4), '1, model.linkset_word(group, round % 4), "LINKSET after convergence");
+        lookups_off();
+        scan_all();
+      end
+    endtask
+
+
+    //------------------------------------------------------------------------
+    // Run
+    //------------------------------------------------------------------------
+
+    function new(virtual mtr_tb_if vif, string test_name, int seed, real core_period, real cfg_period);
+      this.vif = vif;
+      this.test_name = test_name;
+      this.seed = seed;
+      this.core_period = core_period;
+      this.cfg_period = cfg_period;
+      model = new();
+      pin_core_rst_n = 1'b0;
+      pin_cfg_rst_n = 1'b0;
+      pin_lk_req_valid = '0;
+      pin_lk_req_group = '0;
+      pin_reach_valid = 1'b0;
+      pin_reach_dest = '0;
+      pin_reach_mask = '0;
+      pin_link_up = '1;
+      pin_reg_req = 1'b0;
+      pin_reg_write = 1'b0;
+      pin_reg_addr = '0;
+      pin_reg_wdata = '0;
+      pin_scan_en = 1'b0;
+      pin_test_mode = 1'b0;
+      pin_scan_in = '0;
+      link_up_cmd = '1;
+      lk_mode = LK_OFF;
+      lk_ports = 4'hF;
+      lk_every = 1;
+      lk_rate = 50;
+      latency_bound = 64;
+      reg_timeout = 80;
+      reg_state = REG_IDLE;
+      picks_known = 1'b1;
+      settle_all();
+    endfunction
+
+    task automatic run();
+      note($sformatf("seed %0d, core period %0.3f ns, cfg period %0.1f ns", seed, core_period, cfg_period));
+      case (test_name)
+        "workload":   test_workload();
+        "reset_core": test_reset_core();
+        "reset_cfg":  test_reset_cfg();
+        "reset_both": test_reset_both();
+        "contention": test_contention();
+        "relink":     test_relink();
+        "reach":      test_reach();
+        "member":     test_member();
+        "random":     test_random();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+  endclass
+
+endpackage
