@@ -382,3 +382,36 @@ cell area in the slice and 8% at the top in both revisions. The Rev B ECO adds
 at most 2% of instances, so Rev A leaves room beside the SRAM inputs and the
 port registers, holds utilization at 47% at the start, and keeps SLVT well
 under its limit.
+
+Protocol models
+---------------
+
+The repair messages, the slice pipeline and the register-port handshake are
+model-checked with rumur (``make model``, about 2.5 minutes). What each model
+covers and leaves out, and the counterexample of each deliberate fault, are in
+``model/README.rst``. Each counterexample is a directed case of the testbench.
+The models settled these rules, which the RTL follows:
+
+- A trigger at any point of a pass, its last destination included, sets the
+  pending pass.
+- A sweep message restarts a full lap even in a cycle in which the sequencer
+  advances. A lap never waits for a register commit, and a refold never waits
+  for a lap.
+- Repair done needs no pass, no pending pass, no dirty mark, every
+  ``sweep_busy`` low and the 6-cycle hold-off after the last sweep message.
+- A write's bank is the inverse of the version bit in the cycle of the write.
+  The lookup bypass uses the writes made in that cycle, after the lookup has
+  taken its SRAM, not the slots' valid bits. Both halves can flip on one edge.
+- A member write takes the member SRAM for its cycle, and its refold reads the
+  row no earlier than the next cycle, ahead of the sweep.
+- The front end issues an access only when the core is ready, idle and its
+  acknowledge is low, as seen through synchronizers that leave reset low. A
+  one-cycle acknowledge of an access that the core finishes after a
+  ``cfg_rst_n`` therefore never completes a later access, whatever the length
+  of the cfg reset beyond its minimum.
+- The core-in-reset flag is raised at once by the core reset through a
+  ``cfg_clk`` reset synchronizer and held through the post-reset clear, so an
+  access raised in the first cycle after a short core reset waits instead of
+  being issued to a core that is about to clear.
+- An access that the core finished before its reset can still complete with
+  its own data. Only an access still outstanding at the core is aborted.

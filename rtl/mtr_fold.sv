@@ -20,35 +20,29 @@ module mtr_fold #(
   logic [FOLD_WIDTH-1:0]        lane_member;
   logic [FOLD_WIDTH-1:0]        lane_reachable;
   logic [FOLD_WIDTH-1:0][6:0]   lane_link;
-  logic [127:0][FOLD_WIDTH-1:0] link_lines;
+  logic [FOLD_WIDTH-1:0][7:0]   high_lines;
+  logic [FOLD_WIDTH-1:0][15:0]  low_lines;
   logic [127:0]                 lane_set;
 
-  // Decode each lane into 128 link lines
-  for (genvar lane = 0; lane < FOLD_WIDTH; lane++) begin : g_lane
-    logic        enable;
-    logic [7:0]  high_lines;
-    logic [15:0] low_lines;
-
-    assign enable = lane_member[lane] & lane_reachable[lane];
-
-    always_comb begin
-      high_lines = '0;
-      high_lines[lane_link[lane][6:4]] = enable;
-    end
-
-    always_comb begin
-      low_lines = '0;
-      low_lines[lane_link[lane][3:0]] = 1'b1;
-    end
-
-    for (genvar link = 0; link < 128; link++) begin : g_line
-      assign link_lines[link][lane] = high_lines[link / 16] & low_lines[link % 16];
+  // Decode each lane's pick into eight high and sixteen low lines
+  always_comb begin
+    high_lines = '0;
+    low_lines = '0;
+    for (int lane = 0; lane < FOLD_WIDTH; lane++) begin
+      high_lines[lane][lane_link[lane][6:4]] = lane_member[lane] & lane_reachable[lane];
+      low_lines[lane][lane_link[lane][3:0]] = 1'b1;
     end
   end
 
   // Merge the lanes per link
-  for (genvar link = 0; link < 128; link++) begin : g_merge
-    assign lane_set[link] = |link_lines[link];
+  // Written as loops, not 8,192 bit assignments, so that simulators build the fold quickly.
+  always_comb begin
+    lane_set = '0;
+    for (int link = 0; link < 128; link++) begin
+      for (int lane = 0; lane < FOLD_WIDTH; lane++) begin
+        lane_set[link] = lane_set[link] | (high_lines[lane][link / 16] & low_lines[lane][link % 16]);
+      end
+    end
   end
 
   if (FOLD_WIDTH == 64) begin : g_single
