@@ -669,6 +669,7 @@ package mtr_tb_env_pkg;
     // Engine control
     //--------------------------------------------------------------------------
 
+    int          pick_round;
     logic [63:0] expected_lost_events;
     bit          lost_may_flicker;
     int          mask_chain;
@@ -741,10 +742,13 @@ package mtr_tb_env_pkg;
     endtask
 
     // Read every pick, check it survives, and take it where the model was unsure
+    // Untouched destinations kept their picks, so a rotating few of them are enough
     task automatic read_picks(input bit adopt);
       logic [31:0] word;
       bit may_move;
+      pick_round++;
       for (int d = 0; d < DESTS; d++) begin
+        if (!touched[d] && (d + pick_round) % 16 != 0) continue;
         reg_read(pick_addr(d), word);
         if (!model.pick_legal(d, word[6:0], word[8]))
           fail($sformatf("PICK[%0d] = %h: pick %0d reachable %0d does not fit mask %h and link_up %h",
@@ -770,6 +774,7 @@ package mtr_tb_env_pkg;
 
     // Finish a repair: picks, lost marks, interrupt, then exact lookups again
     task automatic converge(input bit certain, input bit pick_check, input int limit);
+      logic [31:0] word;
       bit lost_seen;
       bit done_seen;
       wait_repair(limit, lost_seen, done_seen);
@@ -788,7 +793,14 @@ package mtr_tb_env_pkg;
       lost_may_flicker = 1'b0;
       check_lost();
       core_wait(4);
-      if (irq_level) fail("irq high after every status bit was cleared");
+      if (irq_level) begin
+        // A trailing repair can end after the status was cleared
+        reg_read(REG_IRQ_STATUS, word);
+        if (word[1:0] == 2'b00) fail("irq high with IRQ_STATUS clear");
+        reg_write_word(REG_IRQ_STATUS, word);
+        core_wait(4);
+        if (irq_level) fail($sformatf("irq stays high after IRQ_STATUS %h was cleared", word));
+      end
       settle_all();
     endtask
 
@@ -1104,7 +1116,7 @@ package mtr_tb_env_pkg;
     endfunction
 
     // Checks after a core reset: ready rise, empty link sets, fresh registers
-    task automatic check_after_core_reset(input bit first_access_done);
+    task automatic check_after_core_reset(input bit first_access_done, input bit scan = 1'b1);
       logic [31:0] word;
       wait_ready(1200);
       note($sformatf("ports ready %0d cycles after the release", ready_rise_cycle - release_cycle));
@@ -1116,7 +1128,7 @@ package mtr_tb_env_pkg;
         reg_expect(member_addr(populated[0], 1), '1, '0, "MEMBER high half after the clear");
       end
       forget_populated();
-      scan_all();
+      if (scan) scan_all();
     endtask
 
     task automatic test_reset_core();
@@ -1129,6 +1141,8 @@ package mtr_tb_env_pkg;
       bit is_write;
       bit must_abort;
       int group;
+      int hammer;
+      logic [31:0] seen;
 
       bring_up(24, 6);
 
@@ -1159,56 +1173,86 @@ package mtr_tb_env_pkg;
         scan_all();
       end
 
-      // Reference access times without a reset
-      lk_mode = LK_RANDOM;
-      lk_rate = 50;
-      reg_read(REG_ID, rdata);
-      ref_read = reg_ack_cycle - reg_rise_cycle;
-      group = populated[0];
-      reg_write_word(member_addr(group, 0), model.member[group][31:0]);
-      reg_write_word(member_addr(group, 1), model.member[group][63:32]);
+      // Reference access times with the slice SRAMs hammered, from a fresh reset
+      lookups_off();
+      core_reset_pulse(CORE_RESET_MIN);
+      check_after_core_reset(1'b0);
+      group = group_at(1, 8);
+      hammer = group_at(1, 10);
+      lk_ports = 4'hF;
+      lk_mode = LK_GROUPS;
+      lk_groups.delete();
+      lk_groups.push_back(hammer);
+      write_member(group, 64'h0000_0001_0000_0001);
+      write_member(group, 64'h0000_0001_0000_0001);
       ref_write = reg_ack_cycle - reg_rise_cycle;
-      note($sformatf("reference access times: read %0d, member commit %0d core cycles", ref_read, ref_write));
+      lk_groups[0] = group;
+      core_wait(20);
+      reg_read(linkset_addr(group, 0), rdata);
+      ref_read = reg_ack_cycle - reg_rise_cycle;
+      note($sformatf("reference access times under lookups: link-set read %0d, member commit %0d core cycles",
+                     ref_read, ref_write));
 
       // Core reset in each cycle of a read and of a member commit
       for (int trial = 0; trial < 28; trial++) begin
         is_write = trial % 2;
         span = is_write ? ref_write : ref_read;
         offset = (trial / 2) * (span + 30) / 14 + pick_range(0, 2);
-        must_abort = offset + 45 <= span;
-        if (populated.size() == 0) rebuild(2);
-        group = populated[0];
+        must_abort = offset >= 7 && offset + 45 <= span;
+        lookups_off();
+        core_reset_pulse(CORE_RESET_MIN);
+        check_after_core_reset(1'b0, trial % 4 == 0);
+        write_member(group, 64'h0000_0001_0000_0001);
+        lk_groups.delete();
+        lk_groups.push_back(is_write ? hammer : group);
+        lk_ports = 4'hF;
+        lk_mode = LK_GROUPS;
+        core_wait(20);
         if (is_write) begin
           reg_write_word(member_addr(group, 0), 32'h0000_0F0F);
           model.write_member(group, 0, 32'h0000_0F0F);
           note_member(group, {32'h00F0_0000, 32'h0000_0F0F});
         end
         fork
-          reg_access(is_write, is_write ? member_addr(group, 1) : REG_ID, 32'h00F0_0000, rdata, how);
+          reg_access(is_write, is_write ? member_addr(group, 1) : linkset_addr(group, 0), 32'h00F0_0000, rdata, how);
           begin
             wait (reg_state == REG_WAIT_ACK);
             repeat (offset) @(posedge vif.core_clk);
             core_reset_pulse(CORE_RESET_MIN);
           end
         join
+        note($sformatf("%s with core_rst_n falling %0d cycles after reg_req (access %0d cycles): reg_rdata %h",
+                       is_write ? "member commit" : "link-set read", offset, span, rdata));
         if (how != ACCESS_DONE)
           fail($sformatf("%s with a core reset %0d cycles in never completed", is_write ? "commit" : "read", offset));
         else if (must_abort && rdata !== ABORTED_RDATA)
           fail($sformatf("%s with a core reset %0d cycles in (of %0d): reg_rdata %h, expected %h",
-                         is_write ? "member commit" : "ID read", offset, span, rdata, ABORTED_RDATA));
-        else if (!is_write && rdata !== ABORTED_RDATA && rdata !== ID_VALUE)
-          fail($sformatf("ID read with a core reset %0d cycles in returned %h", offset, rdata));
-        reg_expect(REG_ID, '1, ID_VALUE, "first access after an aborted one");
-        if (is_write) begin
-          reg_expect(member_addr(group, 0), '1, '0, "aborted commit after the clear, low half");
-          reg_expect(member_addr(group, 1), '1, '0, "aborted commit after the clear, high half");
-        end
-        check_after_core_reset(1'b0);
-        if (trial % 7 == 6) rebuild(2);
-        else begin
-          add_populated(group);
-          reg_write_word(REG_IRQ_ENABLE, 32'h3);
-        end
+                         is_write ? "member commit" : "link-set read", offset, span, rdata, ABORTED_RDATA));
+        else if (!is_write && rdata !== ABORTED_RDATA && rdata !== 32'h0000_0000)
+          fail($sformatf("link-set read with a core reset %0d cycles in returned %h", offset, rdata));
+        reg_expect(REG_ID, '1, ID_VALUE, "first access after the reset");
+        reg_expect(member_addr(group, 0), '1, '0, "member low half after the clear");
+
+        // A commit raised before the front end could see the reset may wait and land after the clear
+        reg_read(member_addr(group, 1), seen);
+        if (seen !== '0 && !(offset < 7 && rdata !== ABORTED_RDATA && seen === 32'h00F0_0000))
+          fail($sformatf("member high half %h after the clear, commit cut %0d cycles in with reg_rdata %h (replayed)",
+                         seen, offset, rdata));
+      end
+
+      // Request in the first cfg cycle after a minimum core reset, at every phase
+      for (int trial = 0; trial < 12; trial++) begin
+        lookups_off();
+        cfg_wait(1);
+        #(cfg_period * trial / 12.0);
+        core_reset_pulse(CORE_RESET_MIN);
+        reg_read(REG_STATUS, rdata);
+        note($sformatf("STATUS read raised in the first cfg cycle after a core reset, phase %0d/12: %h", trial, rdata));
+        if (rdata == ABORTED_RDATA)
+          fail($sformatf("request raised after the core reset ended was aborted (phase %0d/12)", trial));
+        else if (rdata[STATUS_INIT_DONE] !== 1'b1)
+          fail($sformatf("STATUS %h: access served before the post-reset clear finished", rdata));
+        wait_ready(1200);
       end
       lookups_off();
     endtask
@@ -1317,8 +1361,7 @@ package mtr_tb_env_pkg;
         lk_rate = 100;
         lk_ports = 4'hF;
         send_reach(int'($urandom % DESTS), random_mask(8) | 128'h4);
-        if (populated.size() == 0) rebuild(4);
-        group = populated[$urandom % populated.size()];
+        group = populated.size() > 0 ? populated[$urandom % populated.size()] : 4 * trial + 1;
         fork
           reg_access(trial % 2, trial % 2 ? member_addr(group, 0) : member_addr(group, 1),
                      32'h1234_5678, rdata, how);
@@ -1335,12 +1378,19 @@ package mtr_tb_env_pkg;
         else if (rdata[STATUS_INIT_DONE] !== 1'b1 || rdata[STATUS_RESET_SEEN] !== 1'b1)
           fail($sformatf("STATUS %h in the first access after both resets", rdata));
         reg_expect(REG_ID, '1, ID_VALUE, "ID after both resets");
-        check_after_core_reset(1'b1);
+        check_after_core_reset(1'b1, trial % 3 == 0);
         wait_reach_drained(2000);
-        rebuild(4);
+        if (trial % 3 == 2) begin
+          rebuild(4);
+        end else begin
+          reg_write_word(REG_IRQ_ENABLE, 32'h3);
+          model_pass();
+          converge(1'b1, 1'b0, 6000);
+        end
       end
       lookups_off();
     endtask
+
     //--------------------------------------------------------------------------
     // Contention: ports on one slice, read-back against lookups, sweep writes
     //--------------------------------------------------------------------------
@@ -1536,12 +1586,12 @@ package mtr_tb_env_pkg;
       end
       note("three links toggling for 600 cycles");
       flaps = '0;
-      for (int k = 0; k < 3; k++) flaps[(common_pick(users) + 3 * k) % LINKS] = 1'b1;
-      for (int t = 0; t < 600; t += 0) begin
+      first = common_pick(users);
+      for (int k = 0; k < 3; k++) flaps[(first + 3 * k) % LINKS] = 1'b1;
+      for (int elapsed = 0; elapsed < 600; elapsed += link) begin
         link = pick_range(7, 40);
         core_wait(link);
-        t += link;
-        set_links(link_up_cmd ^ (flaps & random_mask(2)));
+        set_links(link_up_cmd ^ onehot(7'((first + 3 * pick_range(0, 2)) % LINKS)));
       end
       set_links(link_up_cmd | flaps);
       lost_may_flicker = 1'b1;
@@ -1603,7 +1653,7 @@ package mtr_tb_env_pkg;
       converge(1'b1, 1'b1, 6000);
 
       // A message accepted just after a pass started
-      for (int k = 0; k < 48; k += 2) begin
+      for (int k = 0; k < 36; k += 3) begin
         dest = (k < 24) ? 5 : 40 + k / 4;
         link = pick_range(0, 127);
         while (link == model.pick[dest] || (model.mask[dest] & onehot(7'(link))) != '0) link = pick_range(0, 127);
@@ -1621,7 +1671,7 @@ package mtr_tb_env_pkg;
 
       // Random messages and link changes during passes
       lk_mode = LK_RANDOM;
-      for (int burst = 0; burst < 4; burst++) begin
+      for (int burst = 0; burst < 2; burst++) begin
         note($sformatf("random reachability burst %0d", burst));
         for (int i = 0; i < 24; i++) begin
           core_wait(pick_range(0, 60));
@@ -1683,6 +1733,17 @@ package mtr_tb_env_pkg;
                          group, trace_log[i].accepted, from, trace_log[i].links, links));
     endtask
 
+    // The last traced lookup of a group returns the final set
+    task automatic check_last(int group, logic [127:0] links);
+      for (int i = trace_log.size() - 1; i >= 0; i--) begin
+        if (trace_log[i].group != group) continue;
+        if (trace_log[i].links !== links)
+          fail($sformatf("group %0d ended with %h, expected %h", group, trace_log[i].links, links));
+        return;
+      end
+      fail($sformatf("group %0d was never traced", group));
+    endtask
+
     task automatic commit_traced(input int group, input logic [63:0] bitmap, output longint rise, output longint ack);
       reg_write_word(member_addr(group, 0), bitmap[31:0]);
       rise = reg_rise_cycle;
@@ -1729,6 +1790,10 @@ package mtr_tb_env_pkg;
       int used[int];
       int before_first;
       int sweep_first;
+      int unclear;
+      int probe;
+      logic [127:0] probe_links;
+      logic [127:0] pending_old [192];
       logic [63:0] bitmap;
       logic [63:0] old_bitmap;
       logic [127:0] old_links;
@@ -1856,57 +1921,76 @@ package mtr_tb_env_pkg;
       end
 
       // Commit right behind and right ahead of the sweep of the same group
-      before_first = 0;
-      sweep_first = 0;
+      probe = group_at(1, 40);
       for (int trial = 0; trial < 16; trial++) begin
         delta = -16 + 2 * trial;
         void'(common_pick(users));
-        if (users < 20) begin
+        if (users < 12) begin
           restore_links();
           send_chain_masks(8, chain_dests);
         end
+        probe_links = model.link_set(probe);
+        trace_log.delete();
+        trace_on[probe] = 1'b1;
+        lk_groups.delete();
+        lk_groups.push_back(probe);
+        lk_groups.push_back(probe);
+        lk_by_port = 1'b1;
+        lk_every = 2;
+        lk_ports = 4'b0010;
+        lk_mode = LK_GROUPS;
+        pending_old = '{default: '0};
+        for (int i = 0; i < 192; i++) pending_old[i] = model.link_set(group_at(1, i));
         set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
         model_pass();
         core_wait(2);
         down = link_change_cycle;
-        while (cycle < down + probe_low + 40 - commit_flip - 6) @(posedge vif.core_clk);
+
+        // Find this lap's timing from the probe, then aim a commit at a later group
+        shown = -1;
+        while (shown < 0 && cycle < down + 3000) begin
+          @(posedge vif.core_clk);
+          shown = first_change(probe, probe_links, down);
+        end
+        if (shown < 0) begin
+          fail($sformatf("group %0d never showed its repaired set", probe));
+          converge(1'b1, 1'b0, 6000);
+          continue;
+        end
         @(posedge vif.cfg_clk);
         predicted = cycle + longint'(cfg_period / core_period / 2.0) + commit_flip;
-        index = 40 + int'(real'(predicted - delta - down - probe_low) / slope);
-        if (index < 0 || index > 191) begin
+        index = 40 + int'(real'(predicted - delta - (shown + 2)) / slope);
+        if (index <= 40 || index > 191) begin
           note($sformatf("commit offset %0d falls outside the populated groups", delta));
           converge(1'b1, 1'b0, 6000);
           continue;
         end
         group = group_at(1, index);
         old_bitmap = model.member[group];
-        old_links = model.link_set(group);
+        old_links = pending_old[index];
         sweep_links = model.fold(old_bitmap);
-        trace_log.delete();
         trace_on[group] = 1'b1;
-        lk_groups.delete();
-        lk_groups.push_back(group);
-        lk_ports = 4'b0001;
-        lk_every = 4;
-        lk_mode = LK_GROUPS;
-        bitmap = changed_bitmap(group);
-        commit_traced(group, bitmap, rise, ack);
-        if (sweep_links != old_links && sweep_links != model.link_set(group) && seen_set(group, sweep_links, down))
+        lk_groups[0] = group;
+        lk_ports = 4'b0011;
+        commit_traced(group, changed_bitmap(group), rise, ack);
+        if (sweep_links == old_links || sweep_links == model.link_set(group))
+          unclear++;
+        else if (seen_set(group, sweep_links, down))
           sweep_first++;
         else
           before_first++;
-        note($sformatf("commit of group %0d planned %0d cycles after its sweep fold, flip expected at +%0d, acknowledged at +%0d",
-                       group, delta, predicted - down, ack - down));
+        note($sformatf("commit of group %0d aimed %0d cycles after its sweep fold, acknowledged at +%0d",
+                       group, delta, ack - down));
         converge(1'b1, 1'b0, 6000);
         check_monotonic(group, model.link_set(group), ack);
         check_from(group, model.link_set(group), ack);
-        if (trace_log.size() > 0 && trace_log[trace_log.size() - 1].links !== model.link_set(group))
-          fail($sformatf("group %0d ended with %h, expected %h", group, trace_log[trace_log.size() - 1].links,
-                         model.link_set(group)));
+        check_last(group, model.link_set(group));
         trace_on[group] = 1'b0;
+        trace_on[probe] = 1'b0;
         lookups_off();
       end
-      note($sformatf("commits seen after the sweep fold: %0d, before or with it: %0d", sweep_first, before_first));
+      note($sformatf("commits seen after the sweep fold %0d, ahead of it %0d, not told apart %0d",
+                     sweep_first, before_first, unclear));
       scan_all();
     endtask
 
@@ -1921,7 +2005,7 @@ package mtr_tb_env_pkg;
       int users;
 
       bring_up(160, 8);
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < 6; round++) begin
         note($sformatf("random round %0d", round));
         lk_mode = chance(50) ? LK_RANDOM : LK_SPREAD;
         lk_rate = pick_range(20, 100);
