@@ -84,9 +84,10 @@ module mtr_reg_cdc (
   assign issue = (state_q == IDLE) & reg_req & core_usable & idle_sync & ~ack_sync;
 
   always_ff @(posedge cfg_clk) begin
-    // Leave reset waiting for reg_req low, so a request held through the reset is not issued twice
+    // Leave reset idle only once reg_req has been low during it, so a request held
+    // through the reset is not issued twice, while one raised at the release is taken.
     if (!cfg_rst_n) begin
-      state_q <= HOLD;
+      state_q <= (state_q == IDLE || !reg_req) ? IDLE : HOLD;
       request_q <= 1'b0;
       ack_q <= 1'b0;
       rdata_q <= 32'd0;
