@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a failing case. A second reading of the plan later found four more cases
-(R2-1 to R2-4). Each row names the test or run that covers it. Bench runs are
+(R2-1 to R2-4). Rows F-1 to F-3 are faults that the models and the testbench
+found in the design itself. Each row names the test or run that covers it. Bench runs are
 named by their plusargs (``test=NAME``), and their status is in
 ``tb/pending`` and the README.
 
@@ -25,7 +26,7 @@ named by their plusargs (``test=NAME``), and their status is in
      - The low half is staged and the high half commits it. The commit writes
        the member SRAM and refolds the group, and the access is acknowledged
        after the flip.
-     - ``test=members``
+     - ``test=member``
    * - DR-2
      - high
      - A link going down one cycle after a repair started waits for the
@@ -33,7 +34,8 @@ named by their plusargs (``test=NAME``), and their status is in
        write that loses half its cycles doubles a sweep.
      - New marks join the running sweep as a sweep message that starts a full
        lap. Each SRAM of a pair has its own pending-write slot.
-     - ``test=flap``, ``test=workload``
+     - ``test=workload`` (second link-down at several points of a repair),
+       ``test=relink``
    * - DR-3
      - medium
      - A mask accepted during a pass flips its epoch after the pass read the
@@ -48,14 +50,15 @@ named by their plusargs (``test=NAME``), and their status is in
      - Change detection, intake and the update channel wait for every clear,
        then one pass runs. A slice ignores sweep messages before its clear
        ends.
-     - ``test=core_reset``, ``scripts/four_state.sh``
+     - ``test=reset_core``, ``scripts/four_state.sh``
    * - DR-5
      - medium
      - One version read port shared by lookups, the sweep and read-back makes
        slice latency vary, so two untagged responses meet at one port.
      - Separate read ports for lookups and for the sweep and read-back.
        Nothing stalls the lookup pipeline.
-     - ``test=workload`` (exact latency and order during a full sweep)
+     - ``test=workload``, ``test=contention`` (exact latency and order
+       during sweeps)
    * - DR-6
      - high
      - Four ports hammering one SRAM starve a read-back of that SRAM, so
@@ -64,7 +67,7 @@ named by their plusargs (``test=NAME``), and their status is in
      - Read-back losses count into ``lk_hold``. The core captures address and
        data at the synchronized request. The front end raises a request after
        its reset only once the core's acknowledge is low.
-     - ``test=contention``, ``test=cfg_reset``
+     - ``test=contention``, ``test=reset_cfg``
    * - DR-7
      - high
      - A core reset clears the acknowledge and read data before the
@@ -73,14 +76,14 @@ named by their plusargs (``test=NAME``), and their status is in
      - Acknowledge and data clear only after the request falls, the core waits
        to see the request low after reset, ``acc_ready`` stays low until the
        clear ends, and a core-in-reset flag holds the front end.
-     - ``test=core_reset``, ``test=both_resets``
+     - ``test=reset_core``, ``test=reset_both``
    * - DR-8
      - high
      - With synchronous resets behind a synchronizer, ready outputs stay high
        for up to three edges after ``core_rst_n`` falls.
      - Every ready output is gated by the synchronized reset, which asserts
        at once.
-     - ``test=core_reset`` (valid held on every port at each reset phase)
+     - ``test=reset_core`` (valid held on every port at each reset phase)
    * - DR-9
      - high
      - At about 3.7 W/mm2 with point feeds, the top's drop is about 4%, over
@@ -103,7 +106,7 @@ named by their plusargs (``test=NAME``), and their status is in
      - Start and extend are one message: the slice ORs in the marks and runs
        a full lap whether idle or sweeping. The top ignores ``sweep_busy``
        for the message's round trip.
-     - ``test=second_fault``
+     - ``test=relink``, model ``repair`` (``BUG_EXTEND_IDLE``)
    * - R2-2
      - high
      - A refold right behind a sweep of the same group reads the old version,
@@ -111,14 +114,15 @@ named by their plusargs (``test=NAME``), and their status is in
        group back to the set from before the repair.
      - A write's bank is resolved when it is made, from the version bit with
        the pending flip bypassed, and a fold waits while its slot is full.
-     - ``test=members`` (both orders)
+     - ``test=member`` (both orders), model ``slice_pipeline``
+       (``BUG_EARLY_TARGET``)
    * - R2-3
      - medium
      - Both pending-write slots can write on one edge, but the version array
        took one flip per cycle.
      - The version array is split by index bit 0, with one flip per half per
        cycle, and the lookup bypass compares with both.
-     - ``test=workload``, ``test=members``
+     - ``test=contention``, model ``slice_pipeline`` (``BUG_ONE_FLIP``)
    * - R2-4
      - high
      - A core reset during a register access either hangs the port or
@@ -126,4 +130,32 @@ named by their plusargs (``test=NAME``), and their status is in
      - The front end withdraws its request on the core-in-reset flag and ends
        the access with ``reg_ack`` and an aborted result. It never replays,
        and takes a new access only after ``reg_req`` falls.
-     - ``test=core_reset``
+     - ``test=reset_core``, model ``register_port`` (``BUG_REPLAY``,
+       ``BUG_NO_ABORT``)
+   * - F-1
+     - high
+     - A ``cfg_rst_n`` in the first cycle of a read leaves the access in the
+       core. The front end, out of reset, issues the next access, and the
+       core's one-cycle acknowledge of the old one completes it with the old
+       data.
+     - The core sends a registered idle flag. The front end issues only when
+       the synchronized idle flag is high, and that synchronizer leaves reset
+       low.
+     - ``test=reset_cfg``, model ``register_port``
+       (``BUG_SHORT_CFG_RESET``)
+   * - F-2
+     - medium
+     - A request raised in the first ``cfg_clk`` cycle after a 16-cycle core
+       reset is issued before the core's ready flag has crossed, and is
+       aborted although the core was already out of reset.
+     - A ``cfg_clk`` reset synchronizer takes the core reset at once and
+       holds the front end until the ready flag has fallen.
+     - ``test=reset_core``, model ``register_port`` (``BUG_SHORT_FLAG``)
+   * - F-3
+     - high
+     - A request raised as ``cfg_rst_n`` is released meets the front end still
+       in its synchronized reset, which then waits for ``reg_req`` to fall
+       while the user waits for ``reg_ack``.
+     - The front end leaves reset idle once ``reg_req`` has been low during
+       the reset.
+     - ``test=reset_cfg``, ``test=reset_both``
