@@ -15,10 +15,7 @@ package mtr_ref_pkg;
   localparam int CORE_RESET_MIN       = 16;
   localparam int CFG_RESET_MIN        = 4;
   localparam int ACCESS_CORE_BOUND    = 64;
-  localparam int HOLD_LOSSES          = 16;
-  localparam int READY_AFTER_INIT     = 4;
   localparam int REPAIR_LIMIT         = 1400;
-  localparam int REPAIR_LIMIT_FOLD32  = 2600;
 
   // Register map
   localparam logic [15:0] REG_ID           = 16'h0000;
@@ -62,18 +59,6 @@ package mtr_ref_pkg;
     return group & 3;
   endfunction
 
-  function automatic int index_of(int group);
-    return group >> 2;
-  endfunction
-
-  function automatic int parity_of(int group);
-    return (group >> 2) & 1;
-  endfunction
-
-  function automatic int row_of(int group);
-    return (group >> 3) & 255;
-  endfunction
-
   function automatic int group_at(int slice, int index);
     return (index << 2) | slice;
   endfunction
@@ -107,24 +92,9 @@ package mtr_ref_pkg;
     return start;
   endfunction
 
-  // Round-robin grant over the ports that request one slice
-  function automatic int round_robin_grant(logic [PORTS-1:0] requests, int last_port);
-    int port;
-    for (int step = 1; step <= PORTS; step++) begin
-      port = (last_port + step) % PORTS;
-      if (requests[port]) return port;
-    end
-    return -1;
-  endfunction
-
   // A lookup sees a flip written in its version-read cycle or before
   function automatic bit lookup_sees_flip(longint accept_cycle, longint flip_cycle);
     return flip_cycle <= accept_cycle + VERSION_READ_OFFSET;
-  endfunction
-
-  // Set returned when a lookup and a sweep write meet on one SRAM
-  function automatic logic [127:0] lookup_against_write(logic [127:0] active_set, logic [127:0] pending_set);
-    return active_set;
   endfunction
 
   // Read data that a core reset may leave for an access in flight
@@ -159,7 +129,6 @@ package mtr_ref_pkg;
     logic [6:0]   start      [DESTS];
     logic         start_known[DESTS];
     logic [31:0]  staged_low [SLICES];
-    logic [63:0]  dirty;
 
     function new();
       link_up = '1;
@@ -177,7 +146,6 @@ package mtr_ref_pkg;
         start_known[d] = 1'b1;
       end
       for (int s = 0; s < SLICES; s++) staged_low[s] = '0;
-      dirty = '0;
     endfunction
 
     function void set_link_up(logic [127:0] value);
@@ -216,6 +184,7 @@ package mtr_ref_pkg;
         if (alive == '0) begin
           reachable[d] = 1'b0;
         end else if (!(reachable[d] && alive[pick[d]])) begin
+          // An unreachable destination has no current pick, so it picks again from its start
           if (!start_known[d]) unsure[d] = 1'b1;
           pick[d] = first_surviving(alive, start[d]);
           start[d] = pick[d] + 7'd1;
@@ -225,7 +194,6 @@ package mtr_ref_pkg;
         if (pick[d] != old_pick || reachable[d] != old_reachable) changed[d] = 1'b1;
         if (old_reachable && !reachable[d]) lost_now[d] = 1'b1;
       end
-      dirty |= changed;
     endfunction
 
     // Take a pick read from the design where the pass order left it open

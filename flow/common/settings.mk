@@ -1,0 +1,31 @@
+# Shared ASAP7 flow settings
+
+export MTR_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export MTR_ROOT := $(abspath $(MTR_FLOW)/..)
+
+export PLATFORM = asap7
+
+# RTL files named by a design description
+design_files = $(if $(1),$(addprefix $(MTR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))))
+
+# Synthesis
+# The stock adder map and ABC's own pass left 800 ps designs short, so both are off.
+export SYNTH_HDL_FRONTEND = slang
+# The fold's loops run 128 x 64 times, past slang's default unroll limit.
+export SYNTH_SLANG_ARGS = --unroll-limit=65536
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Timing corners after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# Port budgets follow the built tree, so the SDC is read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MTR_FLOW)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,65 @@
+# Implementation flow on OpenROAD-flow-scripts
+
+FLOW_THREADS ?= 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
+
+# Synthesis maps to LVT and RVT only, so SLVT stays for timing repair.
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_slice/config.mk WORK_HOME=$(CURDIR)/build/mtr_slice
+SLICE_RESULTS = build/mtr_slice/results/asap7/mtr_slice/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_top/config.mk WORK_HOME=$(CURDIR)/build/mtr_top
+TOP_RESULTS = build/mtr_top/results/asap7/mtr_top/base
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place flow-check top-check
+
+# Repair slice
+slice-synth:
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE) *_ASAP7_75t_SL" synth
+	cp -p $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_synth.v
+
+slice-floorplan: slice-synth
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" floorplan
+
+slice-place: slice-floorplan
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
+
+# Abstract and timing views of the placed slice for the top
+SLICE_VIEWS = build/mtr_slice/views
+
+slice-views: slice-place
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)/mtr_slice.lef
+
+$(SLICE_VIEWS)/mtr_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/mtr_slice/views.tcl constraints/mtr_slice.sdc
+	for corner in SS TT FF; do \
+	  $(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" VIEW_CORNER=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/mtr_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+# Top
+top-synth: slice-views
+	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE) *_ASAP7_75t_SL" synth
+	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+top-floorplan: top-synth
+	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
+
+# Floorplan and scan targets of the placed slice
+# The second run reads settings with known faults and must fail on them.
+CHECK_FLOORPLAN = openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_floorplan.tcl
+
+flow-check: slice-place
+	CHECK_LEVEL=slice $(CHECK_FLOORPLAN)
+	@echo "Checking that faulty settings fail"
+	@CHECK_LEVEL=slice CHECK_SETTINGS=tests/cases/slice_settings_bad.mk $(CHECK_FLOORPLAN) > build/flow/check_bad.log 2>&1; \
+	  status=$$?; grep "^check " build/flow/check_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "routing_layers: FAIL" build/flow/check_bad.log && grep -q "scan_chains: FAIL" build/flow/check_bad.log; then \
+	    echo "Faulty settings failed as expected"; \
+	  else \
+	    echo "Faulty settings were not caught"; exit 1; \
+	  fi
+
+top-check: top-place
+	CHECK_LEVEL=top $(CHECK_FLOORPLAN)

@@ -1,0 +1,39 @@
+# Repair slice flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+
+export DESIGN_NAME = mtr_slice
+export DESIGN_NICKNAME = mtr_slice
+
+# Synthesis
+export VERILOG_FILES := $(call design_files,$(MTR_ROOT)/designs/mtr_slice.json)
+export SDC_FILE = $(MTR_ROOT)/constraints/mtr_slice.sdc
+export MTR_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+export DIE_AREA = 0 0 130 95.04
+# The core stands one row in from the north and south edges and four sites
+# in from the others, so that the rails lie inside the die, reach the straps
+# and make no supply pins of their own.
+export CORE_AREA = 0.216 0.27 129.784 94.77
+export POST_FLOORPLAN_TCL = $(MTR_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_slice/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PDN_TCL = $(MTR_FLOW)/mtr_slice/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_slice/io_placement.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export SCAN_CHAINS = 4
+export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

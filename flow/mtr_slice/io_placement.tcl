@@ -1,0 +1,5 @@
+# Slice scan chains and pins
+
+# Stitch the chains first, so that the pin placer sees where each chain ends
+source $::env(MTR_FLOW)/mtr_slice/scan_chains.tcl
+source $::env(MTR_FLOW)/mtr_slice/pins.tcl

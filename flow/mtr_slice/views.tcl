@@ -1,0 +1,25 @@
+# Slice views for the top
+
+# Read one corner, because a session with several gives every view the slow
+# clock-to-output
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Read the constraints without port drivers
+set ::block_view 1
+read_sdc $::env(MTR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing model and, once, the abstract
+set views $::env(MTR_ROOT)/build/mtr_slice/views
+file mkdir $views
+write_timing_model -library_name mtr_slice_$corner -cell_name mtr_slice $views/mtr_slice_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/mtr_slice.lef
+}
+puts "Slice views for $corner in $views"

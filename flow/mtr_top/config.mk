@@ -1,0 +1,51 @@
+# Top flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+
+export DESIGN_NAME = mtr_top
+export DESIGN_NICKNAME = mtr_top
+SLICE_VIEWS = $(MTR_ROOT)/build/mtr_slice/views
+MASK_SRAM = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Synthesis
+# The slice is a hardened block, read from its own run's abstract and timing
+# views. Its top file stays out, so that each instance resolves to the view.
+export VERILOG_FILES := $(filter-out %/mtr_slice.sv,$(call design_files,$(MTR_ROOT)/design.json))
+export SDC_FILE = $(MTR_ROOT)/constraints/mtr_top.sdc
+export MTR_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SLICE_VIEWS)/mtr_slice.lef
+# The file list carries the slice's RTL too, and its SRAM wrappers must
+# elaborate, so the slice's SRAM Liberty is read as well.
+export ADDITIONAL_LIBS = $(MASK_SRAM) $(SLICE_VIEWS)/mtr_slice_SS.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MASK_SRAM) $(SLICE_VIEWS)/mtr_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MASK_SRAM) $(SLICE_VIEWS)/mtr_slice_FF.lib
+
+# Floorplan
+# The core stands one row in from the north and south edges and four sites
+# in from the others, so that the rails lie inside the die, reach the straps
+# and make no supply pins of their own.
+export DIE_AREA = 0 0 350 230.04
+export CORE_AREA = 0.216 0.27 349.784 229.77
+export POST_FLOORPLAN_TCL = $(MTR_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_top/macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PRE_TAPCELL_TCL = $(MTR_FLOW)/mtr_top/keepout.tcl
+export PDN_TCL = $(MTR_FLOW)/mtr_top/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_top/io_placement.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export SCAN_CHAINS = 9
+export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(MTR_FLOW)/mtr_top/final_report.tcl
