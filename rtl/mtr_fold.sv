@@ -19,18 +19,16 @@ module mtr_fold #(
 
   logic [FOLD_WIDTH-1:0]        lane_member;
   logic [FOLD_WIDTH-1:0]        lane_reachable;
-  logic [FOLD_WIDTH-1:0][6:0]   lane_link;
-  logic [FOLD_WIDTH-1:0][7:0]   high_lines;
-  logic [FOLD_WIDTH-1:0][15:0]  low_lines;
+  logic [FOLD_WIDTH*7-1:0]      lane_link;
+  logic [FOLD_WIDTH*8-1:0]      high_lines;
+  logic [FOLD_WIDTH*16-1:0]     low_lines;
   logic [127:0]                 lane_set;
 
   // Decode each lane's pick into eight high and sixteen low lines
   always_comb begin
-    high_lines = '0;
-    low_lines = '0;
     for (int lane = 0; lane < FOLD_WIDTH; lane++) begin
-      high_lines[lane][lane_link[lane][6:4]] = lane_member[lane] & lane_reachable[lane];
-      low_lines[lane][lane_link[lane][3:0]] = 1'b1;
+      high_lines[lane*8 +: 8] = {7'd0, lane_member[lane] & lane_reachable[lane]} << lane_link[lane*7+4 +: 3];
+      low_lines[lane*16 +: 16] = 16'd1 << lane_link[lane*7 +: 4];
     end
   end
 
@@ -40,7 +38,7 @@ module mtr_fold #(
     lane_set = '0;
     for (int link = 0; link < 128; link++) begin
       for (int lane = 0; lane < FOLD_WIDTH; lane++) begin
-        lane_set[link] = lane_set[link] | (high_lines[lane][link / 16] & low_lines[lane][link % 16]);
+        lane_set[link] = lane_set[link] | (high_lines[lane*8 + link/16] & low_lines[lane*16 + link%16]);
       end
     end
   end

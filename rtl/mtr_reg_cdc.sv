@@ -87,7 +87,11 @@ module mtr_reg_cdc (
     // Leave reset idle only once reg_req has been low during it, so a request held
     // through the reset is not issued twice, while one raised at the release is taken.
     if (!cfg_rst_n) begin
-      state_q <= (state_q == IDLE || !reg_req) ? IDLE : HOLD;
+      if (state_q == IDLE || !reg_req) begin
+        state_q <= IDLE;
+      end else begin
+        state_q <= HOLD;
+      end
       request_q <= 1'b0;
       ack_q <= 1'b0;
       rdata_q <= 32'd0;

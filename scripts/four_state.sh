@@ -21,11 +21,14 @@ for ram in fakeram_256x128 fakeram_256x64; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$out/$ram.v" || { echo "four_state: FAIL, could not correct $ram"; exit 1; }
 done
 
+# The clock-gate model without its timing block, which Icarus cannot read
+sed -e '/^[[:space:]]*specify/,/endspecify/d' "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_cells.v"
+
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 echo "four_state: compiling with Icarus"
 iverilog -g2012 -gsupported-assertions -o "$out/sim" -s mtr_four_state_tb tb/mtr_four_state_tb.sv $rtl \
   macros/fakeram7_128x64.sv "$out/fakeram_256x128.v" "$out/fakeram_256x64.v" \
-  "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$out/seq_cells.v" \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; echo "four_state: FAIL, compile error"; exit 1; }
 
 echo "four_state: running $*"

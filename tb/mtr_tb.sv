@@ -114,8 +114,8 @@ module mtr_tb;
 
   // Stop a run that hangs
   initial begin : watchdog
-    #(2000.0 * 1000.0);
-    env.fail("watchdog: 2000 us of simulated time");
+    #(300.0 * 1000.0);
+    env.fail("watchdog: 300 us of simulated time");
     $display("BENCH FAIL %s: watchdog", test_name);
     $finish;
   end

@@ -23,6 +23,7 @@ package mtr_tb_env_pkg;
     logic         pin_scan_en;
     logic         pin_test_mode;
     logic [8:0]   pin_scan_in;
+
     real    core_period;
     real    cfg_period;
     mtr_ref model;
@@ -72,7 +73,6 @@ package mtr_tb_env_pkg;
     logic [63:0]  member_common[GROUPS];
     bit           pin_valid    [GROUPS];
     logic [127:0] pin_value    [GROUPS];
-    bit           window_open;
     bit           picks_known;
 
     // Align every expectation with the model after convergence
@@ -88,7 +88,6 @@ package mtr_tb_env_pkg;
         member_common[g] = model.member[g];
         pin_valid[g] = 1'b0;
       end
-      window_open = 1'b0;
     endfunction
 
     // Record a new link or mask state that passes may read
@@ -100,7 +99,6 @@ package mtr_tb_env_pkg;
         if (touched[d]) hist[d] |= alive;
       end
       for (int g = 0; g < GROUPS; g++) pin_valid[g] = 1'b0;
-      window_open = 1'b1;
       picks_known = 1'b0;
     endfunction
 
@@ -108,7 +106,6 @@ package mtr_tb_env_pkg;
       member_hist[group] |= bitmap;
       member_common[group] &= bitmap;
       pin_valid[group] = 1'b0;
-      window_open = 1'b1;
     endfunction
 
     // A commit is acknowledged after its flip, so later lookups see it
@@ -157,7 +154,6 @@ package mtr_tb_env_pkg;
     typedef struct {
       int           group;
       longint       accepted;
-      longint       seen;
       logic [127:0] links;
     } trace_t;
 
@@ -180,9 +176,7 @@ package mtr_tb_env_pkg;
     logic [127:0] last_links[PORTS];
     bit           hold_armed[PORTS];
     longint       accepted_count[PORTS];
-    longint       response_count[PORTS];
     int           worst_exact_latency;
-    int           worst_latency;
 
     bit           trace_on[GROUPS];
     trace_t       trace_log[$];
@@ -254,10 +248,8 @@ package mtr_tb_env_pkg;
       end
       entry = outstanding[port].pop_front();
       latency = int'(cycle - entry.accepted);
-      response_count[port]++;
       if (slice_order_on) slice_order[slice_of(entry.group)].push_back(port);
       slice_responses[slice_of(entry.group)]++;
-      if (latency > worst_latency) worst_latency = latency;
       if (entry.exact && latency > worst_exact_latency) worst_exact_latency = latency;
       if (latency < LOOKUP_LATENCY)
         fail($sformatf("port %0d group %0d latency %0d, below %0d", port, entry.group, latency, LOOKUP_LATENCY));
@@ -277,7 +269,6 @@ package mtr_tb_env_pkg;
       if (trace_on[entry.group]) begin
         record.group = entry.group;
         record.accepted = entry.accepted;
-        record.seen = cycle;
         record.links = links;
         trace_log.push_back(record);
       end
@@ -295,7 +286,6 @@ package mtr_tb_env_pkg;
     reach_t       reach_queue[$];
     bit           reach_pending;
     longint       reach_accept_cycle;
-    longint       reach_accepted;
     logic [127:0] link_up_cmd;
     longint       link_change_cycle;
 
@@ -414,7 +404,6 @@ package mtr_tb_env_pkg;
         void'(reach_queue.pop_front());
         reach_pending = 1'b0;
         reach_accept_cycle = cycle;
-        reach_accepted++;
       end
 
       // Track the interrupt
@@ -441,7 +430,6 @@ package mtr_tb_env_pkg;
     logic [31:0] reg_result;
     access_end_e reg_end;
     longint      reg_rise_cycle;
-    realtime     reg_rise_time;
     longint      reg_ack_cycle;
     longint      reg_start_cfg;
     int          reg_timeout;
@@ -485,7 +473,6 @@ package mtr_tb_env_pkg;
             pin_reg_req = 1'b1;
             reg_cmd_valid = 1'b0;
             reg_rise_cycle = cycle;
-            reg_rise_time = $realtime;
             reg_start_cfg = cfg_cycle;
             reg_state = REG_WAIT_ACK;
           end
@@ -609,8 +596,6 @@ package mtr_tb_env_pkg;
     //--------------------------------------------------------------------------
     // Resets
     //--------------------------------------------------------------------------
-
-    bit core_reset_done_flag;
 
     function automatic void model_core_reset();
       model.reset();
@@ -2050,7 +2035,6 @@ package mtr_tb_env_pkg;
         scan_all();
       end
     endtask
-
 
     //------------------------------------------------------------------------
     // Run
