@@ -85,7 +85,11 @@ set block [ord::get_db_block]
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $results/2_floorplan.odb
 set start [utilization [[$floorplan getChip] getBlock]]
-item start_utilization [expr {abs($start - 47.0) <= 3.0}] [format "%.1f%%, target 47 +- 3" $start]
+if {$level eq "slice"} {
+  item start_utilization [expr {abs($start - 47.0) <= 3.0}] [format "%.1f%%, target 47 +- 3" $start]
+} else {
+  item start_utilization [expr {$start <= 60.0}] [format "%.1f%% of the area beside the slices, at most 60" $start]
+}
 odb::dbDatabase_destroy $floorplan
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -4,7 +4,6 @@ FLOW_THREADS ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
 
-# Synthesis maps to LVT and RVT only, so SLVT stays for timing repair.
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_slice/config.mk WORK_HOME=$(CURDIR)/build/mtr_slice
 SLICE_RESULTS = build/mtr_slice/results/asap7/mtr_slice/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_top/config.mk WORK_HOME=$(CURDIR)/build/mtr_top
@@ -13,6 +12,7 @@ TOP_RESULTS = build/mtr_top/results/asap7/mtr_top/base
 .PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place flow-check top-check
 
 # Repair slice
+# Synthesis maps to LVT and RVT only, so SLVT stays for timing repair.
 slice-synth:
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE) *_ASAP7_75t_SL" synth
 	cp -p $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_synth.v
@@ -53,6 +53,7 @@ CHECK_FLOORPLAN = openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_
 flow-check: slice-place
 	CHECK_LEVEL=slice $(CHECK_FLOORPLAN)
 	@echo "Checking that faulty settings fail"
+	@mkdir -p build/flow
 	@CHECK_LEVEL=slice CHECK_SETTINGS=tests/cases/slice_settings_bad.mk $(CHECK_FLOORPLAN) > build/flow/check_bad.log 2>&1; \
 	  status=$$?; grep "^check " build/flow/check_bad.log; \
 	  if [ $$status -ne 0 ] && grep -q "routing_layers: FAIL" build/flow/check_bad.log && grep -q "scan_chains: FAIL" build/flow/check_bad.log; then \

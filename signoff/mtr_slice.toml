@@ -18,6 +18,15 @@ name = "shift"
 sdc = ["constraints/mtr_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Slice port budgets: the top's register, spine wire and crossbar take 60% of
+# the period, and the slice registers every port next to its pins.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5334]
+output_ns = [0.0, 0.5334]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 

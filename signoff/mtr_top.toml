@@ -18,6 +18,40 @@ name = "shift"
 sdc = ["constraints/mtr_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Scan ports of the core chains, 40% of the core period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clocks, resets and static test inputs
+[[timing.port]]
+name = "c*_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "c*_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Shift mode keeps the functional port delays under a 10 ns clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]

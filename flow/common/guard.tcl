@@ -26,7 +26,8 @@ report_item constraints [lsearch -all -inline -regexp [split $messages "\n"] {WA
 
 # Require a clock and a delay at every endpoint
 # check_setup misses an output port whose delay was never set, so every port
-# must also start or end a constrained path.
+# but the clocks and those held by case analysis must also start or end a
+# constrained path.
 utl::redirectStringBegin
 set clean [check_setup -verbose]
 set messages [utl::redirectStringEnd]
@@ -37,7 +38,8 @@ foreach terminal [$block getBTerms] {
   }
   set name [$terminal getName]
   set port [get_ports $name]
-  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+  set pin [sta::get_port_pin $port]
+  if {[sta::is_clock_src $pin] || [sta::pin_case_logic_value $pin] in {0 1}} {
     continue
   }
   if {[$terminal getIoType] eq "OUTPUT"} {

@@ -38,5 +38,5 @@ set_io_pin_constraint -region top:[expr {$die_right - 190}]-[expr {$die_right - 
 
 # Keep each wide bus in bit order
 foreach bus {lk_req_group lk_rsp_links reach_mask link_up reg_addr reg_wdata reg_rdata} {
-  set_io_pin_constraint -group -order -pin_names [lsort -dictionary [ports_matching "$bus\\\[*"]]
+  set_io_pin_constraint -group -order -pin_names [lsort -dictionary [ports_matching [list "$bus\\\[*"]]]
 }
