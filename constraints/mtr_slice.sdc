@@ -40,10 +40,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
 # Test controls
-# Functional mode holds scan off and the SRAMs enabled.
+# Functional mode holds scan off and the SRAMs enabled. The flow holds only
+# test_mode and leaves scan_en free, so that shift paths get hold repair.
+if {$mode in {flow func}} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Shift mode moves the chains with the SRAMs held idle.
@@ -106,9 +109,14 @@ set_output_delay {*}$core -max $outside [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Test controls
-# scan_en and test_mode change only between shift and capture of the 10 ns
-# test clock. They get a fifth of the period outside, which leaves the slice
-# room for their trees to every scan flop when the flow times them at speed.
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max [expr {0.2 * $core_period}] $test_controls
+set_input_delay {*}$core -max $outside $test_controls
 set_input_delay {*}$core -min 0 $test_controls
+
+# scan_en changes only with the 10 ns test clock. Where the flow leaves it
+# free, its paths get eleven core cycles, still inside one test period, and
+# keep their hold check at the launch edge.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
+}

@@ -42,10 +42,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Test controls
-# Functional mode holds scan off and the SRAMs enabled.
+# Functional mode holds scan off and the SRAMs enabled. The flow holds only
+# test_mode and leaves scan_en free, so that shift paths get hold repair.
+if {$mode in {flow func}} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Shift mode moves the chains with the SRAMs held idle and the resets taken from the pins.
@@ -107,6 +110,14 @@ set_input_delay {*}$cfg -max $cfg_test_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg -max $cfg_test_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[8]}]
+
+# scan_en and test_mode change only with the 10 ns test clock. Where the flow
+# leaves them free, their paths get eleven core cycles, still inside one test
+# period, and keep their hold check at the launch edge.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
+}
 
 # Resets
 # Both resets assert asynchronously through their synchronizers, and the core

@@ -263,12 +263,23 @@ if {$level eq "top"} {
       lappend intruders [$inst getName]
     }
   }
-  set layers_ok 1
+  set grid_inside 0
+  foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] <= 7 &&
+            [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          incr grid_inside
+        }
+      }
+    }
+  }
+  set layers_ok [expr {$grid_inside == 0}]
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     if {$layer ni $blocked} { set layers_ok 0 }
   }
   item keepout [expr {$placement && $layers_ok && [llength $intruders] == 0}] \
-    "60 x 50 um, placement blockage $placement, routing blocked on $blocked, cells inside: [llength $intruders]"
+    "60 x 50 um, placement blockage $placement, routing blocked on $blocked, cells inside: [llength $intruders], grid shapes below M8 inside: $grid_inside"
 }
 
 # Scan chains, traced from each scan_in through buffers and blocks to a scan_out

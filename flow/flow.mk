@@ -9,7 +9,7 @@ SLICE_RESULTS = build/mtr_slice/results/asap7/mtr_slice/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_top/config.mk WORK_HOME=$(CURDIR)/build/mtr_top
 TOP_RESULTS = build/mtr_top/results/asap7/mtr_top/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place flow-check top-check
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-views top-synth top-floorplan top-place flow-check top-check
 
 # Repair slice
 # Synthesis maps to LVT and RVT only, so SLVT stays for timing repair.
@@ -19,6 +19,10 @@ slice-synth:
 
 slice-floorplan: slice-synth
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" floorplan
+
+# Global placement alone ends in the flow checks on constraints, macros and supplies.
+slice-global-place: slice-floorplan
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" 3_3_place_gp
 
 slice-place: slice-floorplan
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" place

@@ -54,5 +54,16 @@ not give.
      - -
      - -
      - ``top_place.rst``
+   * - top-place-2
+     - ``mtr_top``
+     - the tree of the commit after 298fdf5
+     - detailed placement
+     - +29.7
+     - 0
+     - +2.4
+     - -
+     - -
+     - 21,268 instances
+     - ``top_place.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.

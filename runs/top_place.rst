@@ -25,4 +25,31 @@ register-to-register path, from the reset register ``reset_n_q`` into
 ``func`` mode of ``signoff`` holds it and ``scan_en`` at 0, so these paths are
 not functional paths. The constraints of the flow must hold ``test_mode`` by
 case analysis too, and give ``scan_en`` a multicycle path, before the top can
-be judged at placement. That run has not been made.
+be judged at placement.
+
+Run top-place-2 made that change: the flow holds ``test_mode`` at 0 and gives
+``scan_en`` eleven core cycles, the multicycle that its 10 ns test clock
+allows. It was placed from the working tree that was then committed, on slice
+views written from the placed slice of the same tree, with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-place-1
+     - top-place-2
+   * - worst setup slack, SS
+     - -408.3 ps
+     - +29.7 ps
+   * - total negative slack, SS
+     - -198,082 ps
+     - 0
+   * - worst hold slack, FF, before the clock tree
+     - +2.6 ps
+     - +2.4 ps
+   * - instances
+     - 20,552
+     - 21,268
+
+The slices are timed by their placed-database views and the fakerams by a
+typical-only view, so these top figures are estimates.

@@ -9,7 +9,8 @@ export PLATFORM = asap7
 design_files = $(if $(1),$(addprefix $(MTR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))))
 
 # Synthesis
-# The stock adder map and ABC's own pass left 800 ps designs short, so both are off.
+# The stock adder map and the ABC pass inside synth give slower logic at this
+# clock, so both are off.
 export SYNTH_HDL_FRONTEND = slang
 # The fold's loops run 128 x 64 times, past slang's default unroll limit.
 export SYNTH_SLANG_ARGS = --unroll-limit=65536

@@ -24,6 +24,8 @@ export POST_FLOORPLAN_TCL = $(MTR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# The macros are placed by script, and the macro placer only checks them
+# against this halo.
 export MACRO_PLACE_HALO = 1.08 1.08
 export PDN_TCL = $(MTR_FLOW)/mtr_slice/pdn.tcl
 

@@ -30,6 +30,8 @@ export DIE_AREA = 0 0 350 230.04
 export CORE_AREA = 0.216 0.27 349.784 229.77
 export POST_FLOORPLAN_TCL = $(MTR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_top/macros.tcl
+# The macros are placed by script, and the macro placer only checks them
+# against this halo.
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
