@@ -7,22 +7,13 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/four_state
-kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 command -v iverilog >/dev/null || { echo "four_state: FAIL, iverilog not found"; exit 1; }
 command -v vvp >/dev/null || { echo "four_state: FAIL, vvp not found"; exit 1; }
 [ -f design.json ] || { echo "four_state: FAIL, design.json not found"; exit 1; }
 mkdir -p "$out"
 
-# Correct the kit fakerams, whose writes OR into the old word, and drop their timing blocks
 echo "four_state: preparing models in $out"
-for ram in fakeram_256x128 fakeram_256x64; do
-  sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
-      -e '/^[[:space:]]*specify/,/endspecify/d' "$kit/$ram.v" > "$out/$ram.v"
-  grep -q 'mem\[addr_in\] <= wd_in;' "$out/$ram.v" || { echo "four_state: FAIL, could not correct $ram"; exit 1; }
-done
-
-# The clock-gate model without its timing block, which Icarus cannot read
-sed -e '/^[[:space:]]*specify/,/endspecify/d' "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_cells.v"
+bash scripts/sim_models.sh "$out"
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 echo "four_state: compiling with Icarus"

@@ -9,19 +9,13 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 design=${DESIGN:-design.json}
 out=build/tb
-kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 
 command -v verilator >/dev/null || { echo "run_bench: verilator not found"; exit 1; }
 [ -f "$design" ] || { echo "run_bench: $design not found"; exit 1; }
 mkdir -p "$out"
 
-# Correct the kit fakerams, whose writes OR into the old word
 echo "run_bench: preparing SRAM models in $out"
-for ram in fakeram_256x128 fakeram_256x64; do
-  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
-    "$kit/$ram.v" > "$out/$ram.v"
-  grep -q 'mem\[addr_in\] <= wd_in;' "$out/$ram.v" || { echo "run_bench: could not correct $ram"; exit 1; }
-done
+bash scripts/sim_models.sh "$out"
 
 read_design() {
   python3 - "$design" "$1" <<'EOF'
@@ -43,8 +37,7 @@ EOF
 rtl=$(read_design files)
 bench=$(read_design bench)
 period=$(read_design period)
-models="$out/fakeram_256x128.v $out/fakeram_256x64.v macros/fakeram7_128x64.sv \
-  $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+models="$out/fakeram_256x128.v $out/fakeram_256x64.v macros/fakeram7_128x64.sv $out/seq_cells.v"
 
 echo "run_bench: building with Verilator"
 start=$(date +%s)
