@@ -72,6 +72,11 @@ module mtr_sweep (
   logic                access_version;
   logic                access_clk;
   logic                access_accept;
+  logic                access_taken;
+  logic                access_free;
+  logic                access_write_q;
+  logic [11:0]         access_addr_q;
+  logic [31:0]         access_wdata_q;
   logic                access_complete;
   logic                op_write;
   logic                op_link;
@@ -174,22 +179,39 @@ module mtr_sweep (
 
   assign clear_request = clearing;
 
-  // Capture an accepted register access
+  // Register the access at the port
+  // The request is held until acc_ready, so the fields are taken every cycle
+  // and access_taken marks the cycle that holds an accepted one.
   assign access_accept = access_valid & access_ready;
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      access_taken <= 1'b0;
+    end else begin
+      access_taken <= access_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_write_q <= access_write;
+    access_addr_q  <= access_addr;
+    access_wdata_q <= access_wdata;
+  end
+
+  // Capture the accepted access for its whole run
   mtr_clock_gate u_access_gate (
     .clk      (clk),
-    .enable   (access_accept),
+    .enable   (access_taken),
     .scan_en  (scan_en),
     .gated_clk(access_clk)
   );
 
   always_ff @(posedge access_clk) begin
-    op_write <= access_write;
-    op_link  <= access_addr[11];
-    op_index <= access_addr[10:2];
-    op_word  <= access_addr[1:0];
-    op_wdata <= access_wdata;
+    op_write <= access_write_q;
+    op_link  <= access_addr_q[11];
+    op_index <= access_addr_q[10:2];
+    op_word  <= access_addr_q[1:0];
+    op_wdata <= access_wdata_q;
   end
 
   // Decode the access
@@ -211,7 +233,7 @@ module mtr_sweep (
     access_state_next = access_state;
     case (access_state)
       ACCESS_IDLE: begin
-        if (access_accept) begin
+        if (access_taken) begin
           access_state_next = ACCESS_START;
         end
       end
@@ -272,13 +294,17 @@ module mtr_sweep (
   end
 
   // Report completion, ready again in the same cycle
+  // Only the last gate of acc_ready sees the port: it falls on acceptance.
+  assign access_free = init_done & (access_state == ACCESS_IDLE) & ~access_taken;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       access_ready <= 1'b0;
       access_done  <= 1'b0;
       access_rdata <= '0;
     end else begin
-      access_ready <= init_done & (((access_state == ACCESS_IDLE) & ~access_accept) | access_complete);
+      access_ready <= (access_free & ~access_valid) | (access_free & ~access_ready) |
+                      (init_done & access_complete);
       access_done  <= access_complete;
       if (member_read_capture) begin
         access_rdata <= op_word[0] ? member_line[63:32] : member_line[31:0];
