@@ -317,7 +317,10 @@ Across the slice boundary every signal is registered on both sides. The top
 gets 60% of the period for its register, the spine wire and the crossbar (the
 slice's input and output delays are 533 ps), and the slice gets the rest for
 its pin-to-register wire, because its port registers sit in the south strip
-next to its pins.
+next to its pins. The slice's inputs
+have a minimum delay of 20 ps, because each is driven straight from a top
+register whose clock-to-output is longer than that at FF. The test controls,
+which come from top ports, have none.
 
 Clocking
 --------

@@ -9,7 +9,8 @@ SLICE_RESULTS = build/mtr_slice/results/asap7/mtr_slice/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_top/config.mk WORK_HOME=$(CURDIR)/build/mtr_top
 TOP_RESULTS = build/mtr_top/results/asap7/mtr_top/base
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-views top-synth top-floorplan top-place flow-check top-check
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-views \
+        top-synth top-floorplan top-place top-cts top-route top-final flow-check top-check
 
 # Repair slice
 # Synthesis maps to LVT and RVT only, so SLVT stays for timing repair.
@@ -27,13 +28,23 @@ slice-global-place: slice-floorplan
 slice-place: slice-floorplan
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
 
-# Abstract and timing views of the placed slice for the top
+slice-cts: slice-place
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" cts
+
+slice-route: slice-cts
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
+
+slice-final: slice-route
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
+
+# Abstract and timing views of the routed slice for the top
+# Each corner is written in a session of its own.
 SLICE_VIEWS = build/mtr_slice/views
 
-slice-views: slice-place
+slice-views: slice-final
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)/mtr_slice.lef
 
-$(SLICE_VIEWS)/mtr_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/mtr_slice/views.tcl constraints/mtr_slice.sdc
+$(SLICE_VIEWS)/mtr_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/mtr_slice/views.tcl constraints/mtr_slice.sdc
 	for corner in SS TT FF; do \
 	  $(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" VIEW_CORNER=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/mtr_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
@@ -49,6 +60,15 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
+
+top-cts: top-place
+	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" cts
+
+top-route: top-cts
+	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
+
+top-final: top-route
+	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
 # Floorplan and scan targets of the placed slice
 # The second run reads settings with known faults and must fail on them.

@@ -22,7 +22,7 @@ vars = { SIGNOFF_MODE = "shift" }
 # the period, and the slice registers every port next to its pins.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.5334]
+input_ns = [0.020, 0.5334]
 output_ns = [0.0, 0.5334]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

@@ -5,6 +5,17 @@ set ::clock_tree_built 1
 read_sdc $::env(MTR_SDC)
 estimate_parasitics -placement
 
+# Order the chains by clock leaf and hang the SRAM clock pins on the tree
+source $::env(MTR_FLOW)/common/query.tcl
+source $::env(MTR_FLOW)/common/scan_reorder.tcl
+source $::env(MTR_FLOW)/common/sram_clock.tcl
+estimate_parasitics -placement
+
 repair_timing_helper
-detailed_placement
+
+# Keep the database for inspection when legalization fails
+if {[catch {detailed_placement} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+  error $message
+}
 check_placement -verbose

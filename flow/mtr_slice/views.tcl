@@ -7,13 +7,13 @@ set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LI
 foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Read the constraints without port drivers
+# Read the constraints of the built tree without port drivers
+set ::clock_tree_built 1
 set ::block_view 1
 read_sdc $::env(MTR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Write the timing model and, once, the abstract
 set views $::env(MTR_ROOT)/build/mtr_slice/views
