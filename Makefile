@@ -25,6 +25,9 @@ model:
 
 # Implementation
 -include flow/flow.mk
+-include scripts/timing.mk
+-include scripts/checks/checks.mk
+-include scripts/scan.mk
 
 # Sign-off of every level, outside CI
 signoff-slice:
