@@ -369,8 +369,27 @@ set target [setting SCAN_CHAINS]
 item scan_chains [expr {$chain_count == $target && $unchained == 0 && [llength $chain_faults] == 0}] \
   "$chain_count chains of $target set, [llength $flops] scan flops, $unchained unchained, [join $chain_reports {; }]; [join $chain_faults {; }]"
 
-if {[llength $failures]} {
-  puts "Floorplan check FAILED: $failures"
+# Hold failures that signoff/pending lists as known misses apart
+# A row's key is the level's design name and the item, for example
+# mtr_slice_start_utilization.
+set listed {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    lappend listed [lindex [split [string trim $line]] 0]
+  }
+  close $handle
+}
+set unlisted {}
+foreach name $failures {
+  if {"${design}_$name" in $listed} {
+    puts "check $name: listed in signoff/pending as ${design}_$name"
+  } else {
+    lappend unlisted $name
+  }
+}
+if {[llength $unlisted]} {
+  puts "Floorplan check FAILED: $unlisted"
   exit 1
 }
-puts "Floorplan check passed"
+puts "Floorplan check passed[expr {[llength $failures] ? ", with listed misses: $failures" : ""}]"

@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Target checks on faulty inputs
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+source scripts/checks/lib.sh
+
+slice_db=${CHECK_SLICE_DB:-build/mtr_slice/results/asap7/mtr_slice/base/6_final.odb}
+top_db=${CHECK_TOP_DB:-build/mtr_top/results/asap7/mtr_top/base/6_final.odb}
+work=build/checks/bad
+mkdir -p "$work"
+
+caught=0
+missed=0
+
+# Judge one faulty run: its line must be a FAIL that matches the fault
+expect() {
+  local case_name=$1 log=$2 pattern=$3
+  if grep -Eq "$pattern" "$log"; then
+    echo "$case_name: caught"
+    caught=$((caught + 1))
+  else
+    echo "$case_name: NOT caught (wanted /$pattern/, see $log)"
+    missed=$((missed + 1))
+  fi
+}
+
+# Make a faulty copy of a database and run one check on it
+database_case() {
+  local case_name=$1 level=$2 check=$3 pattern=$4
+  local base=$slice_db
+  [ "$level" = top ] && base=$top_db
+  local label=${level}_$case_name
+  local faulty=$work/$label.odb log=$work/$label.log
+  echo "=== $label: $check on a copy of $base"
+  if ! env CHECK_LEVEL="$level" CHECK_DB="$base" EDIT_SCRIPT="tests/cases/checks_$case_name.tcl" EDIT_OUT="$faulty" \
+       "${OPENROAD[@]}" scripts/checks/edit_db.tcl > "$work/$label.edit.log" 2>&1; then
+    tail -n 3 "$work/$label.edit.log"
+    echo "$label: NOT caught (the faulty database could not be made)"
+    missed=$((missed + 1))
+    return
+  fi
+  grep -E "^(Swapped|Renamed|Added|Moved|Routed)" "$work/$label.edit.log"
+
+  # Keep the base's parasitics, since the edits move no wire
+  local spef=${base%.odb}.spef
+  run_check "$log" "$check" env CHECK_LEVEL="$level" CHECK_DB="$faulty" CHECK_SPEF="$spef" \
+    CHECK_SLOW_LIBS="$(flow_setting "$level" SLOW_LIB_FILES)" CHECK_FAST_LIBS="$(flow_setting "$level" FAST_LIB_FILES)" \
+    "${OPENROAD[@]}" "scripts/checks/$check.tcl"
+  expect "$label" "$log" "$pattern"
+}
+
+# Cells
+database_case slvt_swap slice slvt_share "^check slvt_share: FAIL [0-9.]+% "
+database_case hold_rename slice hold_buffers "^check hold_buffers: FAIL [0-9.]+% "
+database_case slvt_swap top slvt_share "^check slvt_share: FAIL [0-9.]+% "
+database_case hold_rename top hold_buffers "^check hold_buffers: FAIL [0-9.]+% "
+
+# Starting utilization, from a faulty floorplan beside the slice's database
+echo "=== start_cells: utilization on a copy of the slice floorplan"
+start_db=$(dirname "$slice_db")/2_floorplan.odb
+if env CHECK_LEVEL=slice CHECK_DB="$start_db" EDIT_SCRIPT=tests/cases/checks_start_cells.tcl EDIT_OUT="$work/start_cells.odb" \
+     "${OPENROAD[@]}" scripts/checks/edit_db.tcl > "$work/start_cells.edit.log" 2>&1; then
+  grep "^Added" "$work/start_cells.edit.log"
+  run_check "$work/start_cells.log" utilization env CHECK_LEVEL=slice CHECK_DB="$slice_db" CHECK_START_DB="$work/start_cells.odb" \
+    "${OPENROAD[@]}" scripts/checks/utilization.tcl
+  expect start_cells "$work/start_cells.log" "^check utilization: FAIL [0-9.]+% "
+else
+  tail -n 3 "$work/start_cells.edit.log"
+  echo "start_cells: NOT caught (the faulty floorplan could not be made)"
+  missed=$((missed + 1))
+fi
+
+# Keep-out and channels
+database_case keepout_cell top keepout "^check keepout: FAIL [1-9][0-9]* cells"
+database_case keepout_wire top keepout "^check keepout: FAIL [0-9]+ cells, [1-9][0-9]* M1-M7 shapes.*keepout_probe wire"
+database_case keepout_strap top keepout "^check keepout: FAIL [0-9]+ cells, [1-9][0-9]* M1-M7 shapes.* special"
+database_case channel_cell top channels "^check channels: FAIL [1-9][0-9]* cells"
+
+# Pins
+database_case pin_north slice pin_edges "^check pin_edges: FAIL [1-9][0-9]* of .*lk_req_valid on north"
+database_case pin_keepout top pin_edges "^check pin_edges: FAIL [1-9][0-9]* of .*reg_req on north"
+
+# Clock tree
+database_case clock_weak slice clock_transition "^check clock_transition: FAIL [0-9.]+ ps "
+database_case clock_weak top clock_transition "^check clock_transition: FAIL [0-9.]+ ps "
+
+# Static drop
+ir_case() {
+  local case_name=$1 pattern=$2
+  shift 2
+  echo "=== $case_name: ir_split.py $*"
+  run_check "$work/$case_name.log" "$(sed -n 's/^^check \([a-z_]*\):.*/\1/p' <<< "$pattern")" python3 scripts/checks/ir_split.py "$@"
+  expect "$case_name" "$work/$case_name.log" "$pattern"
+}
+ir_case ir_slice_early "^check ir_slice: FAIL none .*early run" --level slice --slice-report tests/cases/checks_ir_slice_early.json
+ir_case ir_slice_over "^check ir_slice: FAIL 1.3% .*above the limit" --level slice --slice-report tests/cases/checks_ir_slice_over.json
+ir_case ir_top_error "^check ir_top: FAIL none .*ended 'error'" --level top \
+  --slice-report tests/cases/checks_ir_slice_over.json --top-report tests/cases/checks_ir_top_error.json
+ir_case ir_total_over "^check ir_total: FAIL 3.2% .*above the limit" --level top \
+  --slice-report tests/cases/checks_ir_slice_over.json --top-report tests/cases/checks_ir_top_near.json
+
+echo "faulty inputs: $caught passed, $missed failed"
+[ "$missed" -eq 0 ]
