@@ -58,11 +58,11 @@
       "+test=reset_core +seed=2",
       "+test=reset_cfg +seed=3",
       "+test=reset_both +seed=4",
-      "+test=contention +seed=5",
-      "+test=relink +seed=6",
-      "+test=reach +seed=7",
-      "+test=member +seed=8",
-      "+test=random +seed=9"
+      "+test=contention +seed=5 +cfg_period_ns=1.1",
+      "+test=relink +seed=6 +cfg_period_ns=1.1",
+      "+test=reach +seed=7 +cfg_period_ns=1.1",
+      "+test=member +seed=8 +cfg_period_ns=1.1",
+      "+test=random +seed=9 +cfg_period_ns=1.1"
     ]
   },
   "macros": [

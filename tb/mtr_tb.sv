@@ -45,7 +45,7 @@ module mtr_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.889;
     void'($urandom(seed));
-    cfg_period = 10.0;
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period)) cfg_period = 10.0;
     core_high = $floor(core_period * 500.0) / 1000.0;
     env = new(bus, test_name, seed, core_period, cfg_period);
     apply_pins();

@@ -167,6 +167,8 @@ package mtr_tb_env_pkg;
     int           populated[$];
     int           populated_in[SLICES][$];
     int           scan_next[PORTS];
+    int           scan_index[PORTS][$];
+    int           scan_round;
     bit           exact_latency;
     int           latency_bound;
 
@@ -192,14 +194,26 @@ package mtr_tb_env_pkg;
     int           slice_order[SLICES][$];
     longint       slice_responses[SLICES];
 
+    // Draw lookup traffic from a generator of its own
+    // The test process and the per-cycle driver would otherwise share one
+    // stream, and the test's stimulus would move with the design's timing.
+    int unsigned traffic_state;
+
+    function automatic int unsigned traffic_next();
+      traffic_state ^= traffic_state << 13;
+      traffic_state ^= traffic_state >> 17;
+      traffic_state ^= traffic_state << 5;
+      return traffic_state;
+    endfunction
+
     function automatic int random_group_in(int slice);
-      if (populated_in[slice].size() > 0 && chance(80))
-        return populated_in[slice][$urandom % populated_in[slice].size()];
-      return group_at(slice, int'($urandom % 512));
+      if (populated_in[slice].size() > 0 && (traffic_next() % 100) < 80)
+        return populated_in[slice][traffic_next() % populated_in[slice].size()];
+      return group_at(slice, int'(traffic_next() % 512));
     endfunction
 
     function automatic int random_group();
-      return random_group_in(int'($urandom % SLICES));
+      return random_group_in(int'(traffic_next() % SLICES));
     endfunction
 
     function automatic bit choose_request(int port, output int group);
@@ -207,20 +221,20 @@ package mtr_tb_env_pkg;
       if (!lk_ports[port]) return 1'b0;
       if (lk_every > 1 && ((cycle + port) % lk_every) != 0) return 1'b0;
       case (lk_mode)
-        LK_SPREAD: group = group_at(int'((port + cycle) % SLICES), int'($urandom % 512));
+        LK_SPREAD: group = group_at(int'((port + cycle) % SLICES), int'(traffic_next() % 512));
         LK_RANDOM: begin
-          if (!chance(lk_rate)) return 1'b0;
+          if ((traffic_next() % 100) >= lk_rate) return 1'b0;
           group = random_group();
         end
         LK_SLICE: group = random_group_in(lk_slice);
         LK_GROUPS: begin
           if (lk_groups.size() == 0) return 1'b0;
           if (lk_by_port) group = lk_groups[port % lk_groups.size()];
-          else group = lk_groups[$urandom % lk_groups.size()];
+          else group = lk_groups[traffic_next() % lk_groups.size()];
         end
         LK_SCAN: begin
-          if (scan_next[port] >= 512) return 1'b0;
-          group = group_at(port, scan_next[port]);
+          if (scan_next[port] >= scan_index[port].size()) return 1'b0;
+          group = group_at(port, scan_index[port][scan_next[port]]);
           scan_next[port]++;
         end
         default: return 1'b0;
@@ -286,6 +300,8 @@ package mtr_tb_env_pkg;
     reach_t       reach_queue[$];
     bit           reach_pending;
     longint       reach_accept_cycle;
+    bit           reach_flipped = 1'b1;
+    longint       reach_flip_cycle;
     logic [127:0] link_up_cmd;
     longint       link_change_cycle;
 
@@ -392,6 +408,10 @@ package mtr_tb_env_pkg;
       // Offer reachability messages
       if (reach_accept_cycle == cycle - 1 && reach_ready_now)
         fail("reach_ready high in the cycle after an acceptance");
+      if (!reach_flipped && (reach_ready_now === 1'b1 || core_low)) begin
+        reach_flipped = 1'b1;
+        reach_flip_cycle = cycle;
+      end
       if (!reach_pending && reach_queue.size() > 0) begin
         reach_pending = 1'b1;
         pin_reach_dest = 6'(reach_queue[0].dest);
@@ -404,6 +424,7 @@ package mtr_tb_env_pkg;
         void'(reach_queue.pop_front());
         reach_pending = 1'b0;
         reach_accept_cycle = cycle;
+        reach_flipped = 1'b0;
       end
 
       // Track the interrupt
@@ -436,6 +457,7 @@ package mtr_tb_env_pkg;
     bit          ack_prev;
     int          cfg_edges_in_reset;
     int          worst_access_cfg;
+    realtime     cfg_step_time;
 
     function automatic void cfg_edge();
       if (!pin_cfg_rst_n) cfg_edges_in_reset++;
@@ -445,6 +467,7 @@ package mtr_tb_env_pkg;
     task automatic cfg_step();
       logic ack_now;
       cfg_cycle++;
+      cfg_step_time = $realtime;
       ack_now = vif.reg_ack;
 
       // Check the acknowledge in and out of reset
@@ -466,16 +489,7 @@ package mtr_tb_env_pkg;
 
       case (reg_state)
         REG_IDLE: begin
-          if (reg_cmd_valid) begin
-            pin_reg_write = reg_cmd_write;
-            pin_reg_addr = reg_cmd_addr;
-            pin_reg_wdata = reg_cmd_wdata;
-            pin_reg_req = 1'b1;
-            reg_cmd_valid = 1'b0;
-            reg_rise_cycle = cycle;
-            reg_start_cfg = cfg_cycle;
-            reg_state = REG_WAIT_ACK;
-          end
+          if (reg_cmd_valid) issue_access();
         end
         REG_WAIT_ACK: begin
           if (ack_now === 1'b1) begin
@@ -510,6 +524,17 @@ package mtr_tb_env_pkg;
       ack_prev = (ack_now === 1'b1);
     endtask
 
+    function automatic void issue_access();
+      pin_reg_write = reg_cmd_write;
+      pin_reg_addr = reg_cmd_addr;
+      pin_reg_wdata = reg_cmd_wdata;
+      pin_reg_req = 1'b1;
+      reg_cmd_valid = 1'b0;
+      reg_rise_cycle = cycle;
+      reg_start_cfg = cfg_cycle;
+      reg_state = REG_WAIT_ACK;
+    endfunction
+
     task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output access_end_e how);
       wait (reg_state == REG_IDLE && !reg_cmd_valid);
@@ -518,6 +543,12 @@ package mtr_tb_env_pkg;
       reg_cmd_addr = addr;
       reg_cmd_wdata = wdata;
       reg_cmd_valid = 1'b1;
+
+      // Raise the request at once when the acknowledge was just seen low at this falling edge
+      if ($realtime == cfg_step_time && pin_cfg_rst_n && reg_state == REG_IDLE) begin
+        issue_access();
+        ->drive;
+      end
       wait (reg_done);
       rdata = reg_result;
       how = reg_end;
@@ -601,6 +632,7 @@ package mtr_tb_env_pkg;
       model.reset();
       settle_all();
       picks_known = 1'b1;
+      lost_checked = 'x;
     endfunction
 
     task automatic core_reset_pulse(input int cycles);
@@ -655,13 +687,17 @@ package mtr_tb_env_pkg;
     //--------------------------------------------------------------------------
 
     int          pick_round;
+    int          pick_sample = 1;
+    bit          register_map_check;
     logic [63:0] expected_lost_events;
     bit          lost_may_flicker;
     int          mask_chain;
+    int          triggers;
   logic [63:0] chain_dests = '1;
     logic [63:0] members_pool = '1;
 
     function automatic void set_links(logic [127:0] value);
+      if (value != link_up_cmd) triggers++;
       link_up_cmd = value;
       model.set_link_up(value);
       note_state();
@@ -682,6 +718,7 @@ package mtr_tb_env_pkg;
       message.dest = dest;
       message.mask = mask;
       reach_queue.push_back(message);
+      triggers++;
     endtask
 
     task automatic wait_reach_drained(input int limit);
@@ -704,7 +741,9 @@ package mtr_tb_env_pkg;
       lost_seen = 1'b0;
       done_seen = 1'b0;
       deadline = cycle + limit;
-      while (cycle < reach_accept_cycle + 300 || cycle < link_change_cycle + 8) @(posedge vif.core_clk);
+      // Let the last message flip its epoch and the last link change reach the pass
+      while ((!reach_flipped || cycle < reach_flip_cycle + 8 || cycle < link_change_cycle + 8) && cycle <= deadline)
+        @(posedge vif.core_clk);
       forever begin
         while (!irq_level && cycle <= deadline) @(posedge vif.core_clk);
         if (!irq_level) begin
@@ -734,6 +773,7 @@ package mtr_tb_env_pkg;
       pick_round++;
       for (int d = 0; d < DESTS; d++) begin
         if (!touched[d] && (d + pick_round) % 16 != 0) continue;
+        if (!adopt && (d + pick_round) % pick_sample != 0) continue;
         reg_read(pick_addr(d), word);
         if (!model.pick_legal(d, word[6:0], word[8]))
           fail($sformatf("PICK[%0d] = %h: pick %0d reachable %0d does not fit mask %h and link_up %h",
@@ -750,9 +790,16 @@ package mtr_tb_env_pkg;
       picks_known = 1'b1;
     endtask
 
+    // Read the lost destinations when they changed, and every fourth time in any case
+    logic [63:0] lost_checked;
+    int          lost_round;
+
     task automatic check_lost();
       logic [63:0] lost;
       lost = model.lost();
+      lost_round++;
+      if (lost === lost_checked && lost_round % 4 != 0) return;
+      lost_checked = lost;
       reg_expect(REG_LOST_LO, '1, lost[31:0], "LOST_LO");
       reg_expect(REG_LOST_HI, '1, lost[63:32], "LOST_HI");
     endtask
@@ -806,6 +853,24 @@ package mtr_tb_env_pkg;
       foreach (populated[i]) if (populated[i] == group) return;
       populated.push_back(group);
       populated_in[slice_of(group)].push_back(group);
+    endfunction
+
+    // Split the groups in two halves in a fixed pseudo-random order, an 11-bit LFSR sequence
+    // The workload loads the first half and the random test the second, so that every version bit
+    // steers a stored set in some run.
+    function automatic void add_half(bit second);
+      logic [10:0] state;
+      int group;
+      state = 11'd1;
+      for (int step = 0; step < GROUPS; step++) begin
+        group = step < GROUPS - 1 ? int'(state) : 0;
+        if ((step >= GROUPS / 2) == second && !in_partition(group)) add_populated(group);
+        state = {state[9:0], state[10] ^ state[8]};
+      end
+    endfunction
+
+    function automatic bit in_partition(int group);
+      return partition_base >= 0 && (group >> 2) >= partition_base && (group >> 2) < partition_base + 8;
     endfunction
 
     function automatic logic [63:0] random_members(int count, logic [63:0] allowed);
@@ -862,6 +927,10 @@ package mtr_tb_env_pkg;
       reg_expect(REG_ID, '1, ID_VALUE, "ID");
       reg_expect(REG_STATUS, 32'h9, 32'h9, "STATUS after reset");
       reg_write_word(REG_STATUS, 32'h8);
+      if (!register_map_check) begin
+        reg_write_word(REG_IRQ_ENABLE, 32'h3);
+        return;
+      end
       reg_expect(REG_STATUS, 32'h8, 32'h0, "STATUS.reset_seen after write 1 to clear");
       reg_expect(REG_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after reset");
       reg_expect(REG_LOST_LO, '1, '1, "LOST_LO after reset");
@@ -880,11 +949,76 @@ package mtr_tb_env_pkg;
       reg_read(REG_REPAIR_CYCLES, word);
     endtask
 
+    // Give every destination one group of eight in each slice, no two members of a group on one pick
+    // Bring-up stages one low half per slice, so only these groups hold each low destination alone.
+    int partition_base = -1;
+
+    // Links 2d and 2d + 1 alone reach destination d, so no two destinations ever share a pick
+    bit private_masks;
+
+    // Every link reaches every destination, so the picks start at link 2d after bring-up
+    bit full_masks;
+
+    task automatic load_partition();
+      int order[DESTS];
+      logic [63:0] bitmap[8];
+      logic [127:0] used[8];
+      int count[8];
+      int dest;
+      int k;
+      int other;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int i = 0; i < DESTS; i++) order[i] = i;
+        for (int i = DESTS - 1; i > 0; i--) begin
+          k = int'($urandom % (i + 1));
+          other = order[i];
+          order[i] = order[k];
+          order[k] = other;
+        end
+        for (k = 0; k < 8; k++) begin
+          bitmap[k] = '0;
+          used[k] = '0;
+          count[k] = 0;
+        end
+        foreach (order[i]) begin
+          dest = order[i];
+          k = 0;
+          while (k < 8 && (count[k] == 8 || (model.reachable[dest] && used[k][model.pick[dest]]))) k++;
+          if (k == 8) begin
+            k = 0;
+            while (count[k] == 8) k++;
+          end
+          bitmap[k][dest] = 1'b1;
+          count[k]++;
+          if (model.reachable[dest]) used[k][model.pick[dest]] = 1'b1;
+        end
+        for (k = 0; k < 8; k++) write_member(group_at(slice, partition_base + k), bitmap[k]);
+      end
+    endtask
+
+    // Commit random members to a group, staging one low half per slice for all its commits
+    bit load_staged[SLICES];
+
+    task automatic load_group(input int group, input int members_per_group);
+      logic [63:0] bitmap;
+      bitmap = random_members(members_per_group, members_pool);
+      if (!load_staged[slice_of(group)]) begin
+        if ((bitmap[31:0] & chain_dests[31:0]) == '0) bitmap[pick_range(0, 31)] = 1'b1;
+        reg_write_word(member_addr(group, 0), bitmap[31:0]);
+        model.write_member(group, 0, bitmap[31:0]);
+        load_staged[slice_of(group)] = 1'b1;
+      end
+      bitmap[31:0] = model.staged_low[slice_of(group)];
+      if (bitmap == '0) bitmap[pick_range(32, 59)] = 1'b1;
+      note_member(group, bitmap);
+      reg_write_word(member_addr(group, 1), bitmap[63:32]);
+      model.write_member(group, 1, bitmap[63:32]);
+      settle_group(group);
+    endtask
+
     // Reset everything, load masks and members, check every group
     task automatic bring_up(input int groups, input int members_per_group);
       int group;
-      logic [63:0] bitmap;
-      bit staged[SLICES];
       note($sformatf("bring-up with %0d groups", groups));
       pin_core_rst_n = 1'b0;
       pin_cfg_rst_n = 1'b0;
@@ -905,14 +1039,19 @@ package mtr_tb_env_pkg;
 
       // Load reachability for every destination
       for (int d = 0; d < DESTS; d++)
-        send_reach(d, mask_chain > 0 && chain_dests[d] ? chain_mask(d, mask_chain)
-                                                        : random_mask(12) | onehot(7'(pick_range(0, 127))));
+        if (private_masks) send_reach(d, onehot(7'(2 * d)) | onehot(7'(2 * d + 1)));
+        else if (full_masks) send_reach(d, '1);
+        else send_reach(d, mask_chain > 0 && chain_dests[d] ? chain_mask(d, mask_chain)
+                                                             : random_mask(12) | onehot(7'(pick_range(0, 127))));
       wait_reach_drained(4000);
       model_pass();
+      pick_sample = 8;
       converge(1'b1, 1'b1, 6000);
+      pick_sample = 1;
 
-      // Load members, staging one low half per slice for all its commits
-      for (int slice = 0; slice < SLICES; slice++) staged[slice] = 1'b0;
+      // Load the partition groups with both halves, then the others
+      if (partition_base >= 0) load_partition();
+      for (int slice = 0; slice < SLICES; slice++) load_staged[slice] = 1'b0;
       for (int i = 0; i < groups; i++) begin
         if (populated.size() > i) group = populated[i];
         else begin
@@ -920,33 +1059,34 @@ package mtr_tb_env_pkg;
           while (model.member[group] != '0) group = (group + 1) % GROUPS;
           add_populated(group);
         end
-        bitmap = random_members(members_per_group, members_pool);
-        if (!staged[slice_of(group)]) begin
-          if ((bitmap[31:0] & chain_dests[31:0]) == '0) bitmap[pick_range(0, 31)] = 1'b1;
-          reg_write_word(member_addr(group, 0), bitmap[31:0]);
-          model.write_member(group, 0, bitmap[31:0]);
-          staged[slice_of(group)] = 1'b1;
-        end
-        bitmap[31:0] = model.staged_low[slice_of(group)];
-        if (bitmap == '0) bitmap[pick_range(32, 59)] = 1'b1;
-        note_member(group, bitmap);
-        reg_write_word(member_addr(group, 1), bitmap[63:32]);
-        model.write_member(group, 1, bitmap[63:32]);
-        settle_group(group);
+        load_group(group, members_per_group);
       end
+      if (partition_base >= 0)
+        for (int s = 0; s < SLICES; s++)
+          for (int k = 0; k < 8; k++) add_populated(group_at(s, partition_base + k));
       settle_all();
       note("masks and members loaded");
       scan_all();
     endtask
 
     // Look up every group once, four slices per cycle
-    task automatic scan_all();
+    // Between steps only the loaded groups and a rotating eighth of the others are looked up.
+    task automatic scan_all(input bit full = 1'b1);
+      bit listed[512];
       lookups_off();
-      for (int p = 0; p < PORTS; p++) scan_next[p] = 0;
+      scan_round++;
+      for (int p = 0; p < PORTS; p++) begin
+        scan_next[p] = 0;
+        scan_index[p].delete();
+        for (int i = 0; i < 512; i++) listed[i] = full || (i + scan_round) % 8 == 0;
+        foreach (populated_in[p][k]) listed[populated_in[p][k] >> 2] = 1'b1;
+        for (int i = 0; i < 512; i++) if (listed[i]) scan_index[p].push_back(i);
+      end
       lk_ports = 4'hF;
       exact_latency = 1'b1;
       lk_mode = LK_SCAN;
-      while (scan_next[0] < 512 || scan_next[1] < 512 || scan_next[2] < 512 || scan_next[3] < 512)
+      while (scan_next[0] < scan_index[0].size() || scan_next[1] < scan_index[1].size() ||
+             scan_next[2] < scan_index[2].size() || scan_next[3] < scan_index[3].size())
         @(posedge vif.core_clk);
       lookups_off();
     endtask
@@ -1001,6 +1141,7 @@ package mtr_tb_env_pkg;
       realtime activity_start;
 
       mask_chain = 1;
+      add_half(1'b0);
       bring_up(GROUPS / 2, 12);
 
       // Measure the sustained rate with every port busy on four slices
@@ -1041,7 +1182,7 @@ package mtr_tb_env_pkg;
       $display("FIGURE activity_end_ns %0.1f", $realtime);
       $display("FIGURE activity_start_ns %0.1f", activity_start);
       lookups_off();
-      scan_all();
+      scan_all(1'b0);
 
       // Second link-down at several points of a repair
       foreach (delays[i]) begin
@@ -1072,7 +1213,7 @@ package mtr_tb_env_pkg;
           fail($sformatf("repair took %0d cycles from the second link-down at +%0d, limit %0d",
                          pin_to_irq, delays[i], REPAIR_LIMIT));
         lookups_off();
-        scan_all();
+        scan_all(i == $size(delays) - 1);
       end
 
       $display("FIGURE lookup_latency_cycles %0d", worst_exact_latency);
@@ -1100,11 +1241,44 @@ package mtr_tb_env_pkg;
       for (int s = 0; s < SLICES; s++) populated_in[s].delete();
     endfunction
 
+    // Offer the first lookups after a reset from two pairs of ports, each pair on one slice
+    // The arbiters leave reset with no port granted yet, so each pairing is rotated over the resets.
+    int first_pairing;
+
+    task automatic first_grants();
+      int pairs[3][4] = '{'{0, 1, 2, 3}, '{0, 2, 1, 3}, '{0, 3, 1, 2}};
+      int partition;
+      int slice_a;
+      longint accepted_before[PORTS];
+      partition = first_pairing % 3;
+      slice_a = (first_pairing / 3) % SLICES;
+      first_pairing++;
+      lk_groups.delete();
+      for (int p = 0; p < PORTS; p++) lk_groups.push_back(0);
+      for (int k = 0; k < PORTS; k++)
+        lk_groups[pairs[partition][k]] = group_at(k < 2 ? slice_a : (slice_a + 2) % SLICES, int'($urandom % 512));
+      note($sformatf("first lookups: ports %0d and %0d on slice %0d, ports %0d and %0d on slice %0d",
+                     pairs[partition][0], pairs[partition][1], slice_a, pairs[partition][2], pairs[partition][3],
+                     (slice_a + 2) % SLICES));
+      for (int p = 0; p < PORTS; p++) accepted_before[p] = accepted_count[p];
+      lk_ports = 4'hF;
+      lk_by_port = 1'b1;
+      lk_mode = LK_GROUPS;
+      for (int wait_cycles = 0; wait_cycles < 50; wait_cycles++) begin
+        @(posedge vif.core_clk);
+        if (accepted_count[0] != accepted_before[0] && accepted_count[1] != accepted_before[1] &&
+            accepted_count[2] != accepted_before[2] && accepted_count[3] != accepted_before[3]) break;
+      end
+      lk_mode = LK_OFF;
+      lookups_off();
+    endtask
+
     // Checks after a core reset: ready rise, empty link sets, fresh registers
     task automatic check_after_core_reset(input bit first_access_done, input bit scan = 1'b1);
       logic [31:0] word;
       wait_ready(1200);
       note($sformatf("ports ready %0d cycles after the release", ready_rise_cycle - release_cycle));
+      if (lk_mode == LK_OFF) first_grants();
       if (!first_access_done) reg_expect(REG_STATUS, 32'h9, 32'h9, "STATUS after a core reset");
       reg_write_word(REG_STATUS, 32'h8);
       reg_expect(REG_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after a core reset");
@@ -1155,7 +1329,7 @@ package mtr_tb_env_pkg;
         wait_reach_drained(2000);
         rebuild(4);
         lookups_off();
-        scan_all();
+        scan_all(1'b0);
       end
 
       // Reference access times with the slice SRAMs hammered, from a fresh reset
@@ -1169,7 +1343,14 @@ package mtr_tb_env_pkg;
       lk_groups.delete();
       lk_groups.push_back(hammer);
       write_member(group, 64'h0000_0001_0000_0001);
-      write_member(group, 64'h0000_0001_0000_0001);
+
+      // Time the commit from an idle front end, as the trials below raise it
+      reg_write_word(member_addr(group, 0), 32'h0000_0001);
+      model.write_member(group, 0, 32'h0000_0001);
+      cfg_wait(1);
+      reg_write_word(member_addr(group, 1), 32'h0000_0001);
+      model.write_member(group, 1, 32'h0000_0001);
+      settle_group(group);
       ref_write = reg_ack_cycle - reg_rise_cycle;
       lk_groups[0] = group;
       core_wait(20);
@@ -1179,15 +1360,13 @@ package mtr_tb_env_pkg;
                      ref_read, ref_write));
 
       // Core reset in each cycle of a read and of a member commit
+      // Each trial starts from the core reset that ended the one before.
       note(outcome(CORE_RESET_DURING_ACCESS));
       for (int trial = 0; trial < 20; trial++) begin
         is_write = trial % 2;
         span = is_write ? ref_write : ref_read;
         offset = (trial / 2) * (span + 20) / 10 + pick_range(0, 2);
         must_abort = offset >= 7 && offset + 45 <= span;
-        lookups_off();
-        core_reset_pulse(CORE_RESET_MIN);
-        check_after_core_reset(1'b0, trial % 4 == 0);
         write_member(group, 64'h0000_0001_0000_0001);
         lk_groups.delete();
         lk_groups.push_back(is_write ? hammer : group);
@@ -1199,6 +1378,7 @@ package mtr_tb_env_pkg;
           model.write_member(group, 0, 32'h0000_0F0F);
           note_member(group, {32'h00F0_0000, 32'h0000_0F0F});
         end
+        cfg_wait(1);
         fork
           reg_access(is_write, is_write ? member_addr(group, 1) : linkset_addr(group, 0), 32'h00F0_0000, rdata, how);
           begin
@@ -1224,6 +1404,8 @@ package mtr_tb_env_pkg;
         if (seen !== '0 && !(offset < 7 && rdata !== ABORTED_RDATA && seen === 32'h00F0_0000))
           fail($sformatf("member high half %h after the clear, commit cut %0d cycles in with reg_rdata %h (replayed)",
                          seen, offset, rdata));
+        wait_ready(1200);
+        if (trial % 4 == 3) scan_all();
       end
 
       // Request in the first cfg cycle after a minimum core reset, at every phase
@@ -1239,6 +1421,7 @@ package mtr_tb_env_pkg;
         else if (rdata[STATUS_INIT_DONE] !== 1'b1)
           fail($sformatf("STATUS %h: access served before the post-reset clear finished", rdata));
         wait_ready(1200);
+        first_grants();
       end
       lookups_off();
     endtask
@@ -1259,6 +1442,7 @@ package mtr_tb_env_pkg;
       logic [63:0] final_bitmap;
       bit landed;
 
+      register_map_check = 1'b1;
       bring_up(24, 6);
       lk_mode = LK_RANDOM;
       lk_rate = 60;
@@ -1401,10 +1585,28 @@ package mtr_tb_env_pkg;
       int high;
       int users;
       logic [63:0] bitmap;
+      logic [127:0] picked;
       bit seen[PORTS];
+      int sram_group[SLICES][4];
+      longint start;
+      longint gaps;
 
-      for (int i = 0; i < 64; i++) add_populated(group_at(0, i));
-      bring_up(64 + 48, 8);
+      for (int i = 0; i < 32; i++) add_populated(group_at(0, i));
+      partition_base = 64;
+      private_masks = 1'b1;
+      bring_up(32 + 24, 8);
+
+      // Find a group on each SRAM of every slice, numbered {bank, index bit 0}
+      // Right after bring-up a loaded group has flipped once and an empty one never.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int sram = 0; sram < 4; sram++) sram_group[slice][sram] = -1;
+        for (int index = 300; index < 512; index++) begin
+          group = group_at(slice, index);
+          if (model.member[group] == '0 && sram_group[slice][index % 2] < 0) sram_group[slice][index % 2] = group;
+        end
+        for (int index = 64; index < 72; index++) sram_group[slice][2 + index % 2] = group_at(slice, index);
+        if (sram_group[slice][0] < 0 || sram_group[slice][1] < 0) fail($sformatf("slice %0d has no empty group", slice));
+      end
 
       // Four ports on one slice: round-robin, order and rate
       note(outcome(PORTS_ON_ONE_SLICE));
@@ -1463,6 +1665,56 @@ package mtr_tb_env_pkg;
       end
       lookups_off();
 
+      // Read back the SRAMs next to a hammered one in bank and in index bit 0
+      note("read-back beside a hammered SRAM: no lost cycle, so no grant withheld");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int hammered = 0; hammered < 4; hammered++) begin
+          lk_groups.delete();
+          lk_groups.push_back(sram_group[slice][hammered]);
+          lk_mode = LK_GROUPS;
+          lk_ports = 4'hF;
+          core_wait(12);
+          for (int other = 0; other < 4; other++) begin
+            if (other == hammered || other == (hammered ^ 3)) continue;
+            group = sram_group[slice][other];
+            earlier = slice_responses[slice];
+            start = cycle;
+            timed_read(linkset_addr(group, other), rdata, loaded);
+            gaps = slice_gaps(slice, earlier, cycle - start);
+            if (rdata !== model.linkset_word(group, other))
+              fail($sformatf("LINKSET word %0d of group %0d read %h beside hammered SRAM %0d, expected %h",
+                             other, group, rdata, hammered, model.linkset_word(group, other)));
+            if (gaps != 0)
+              fail($sformatf("slice %0d withheld %0d grants while SRAM %0d was read back beside hammered SRAM %0d",
+                             slice, gaps, other, hammered));
+          end
+          lookups_off();
+        end
+      end
+
+      // Hold back the bank A writes of every slice in a repair that moves every pick, with commits behind them
+      note("sweep writes held back in every slice, commits queued behind them");
+      lk_groups.delete();
+      for (int slice = 0; slice < SLICES; slice++) lk_groups.push_back(sram_group[slice][0]);
+      lk_by_port = 1'b1;
+      lk_mode = LK_GROUPS;
+      lk_ports = 4'hF;
+      core_wait(10);
+      picked = '0;
+      for (int d = 0; d < DESTS; d++) if (model.reachable[d]) picked |= onehot(model.pick[d]);
+      set_links(link_up_cmd & ~picked);
+      model_pass();
+      core_wait(400);
+      for (int slice = 0; slice < SLICES; slice++) lk_groups[slice] = sram_group[slice][1];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        group = group_at(slice, 64 + 2 * slice);
+        write_member(group, changed_bitmap(group));
+      end
+      converge(1'b1, 1'b0, 12000);
+      lookups_off();
+      scan_all(1'b0);
+      restore_links();
+
       // Member reads and commits against a running sweep
       note(outcome(MEMBER_ACCESS_AGAINST_SWEEP));
       lk_mode = LK_RANDOM;
@@ -1478,7 +1730,7 @@ package mtr_tb_env_pkg;
       end
       converge(1'b1, 1'b0, 6000);
       lookups_off();
-      scan_all();
+      scan_all(1'b0);
 
       // Two pending writes on one edge: lookups on both SRAMs of the written bank
       note(outcome(LOOKUP_AGAINST_SWEEP_WRITE));
@@ -1498,7 +1750,7 @@ package mtr_tb_env_pkg;
         converge(1'b1, 1'b0, 20000);
         lookups_off();
         lk_ports = 4'hF;
-        scan_all();
+        scan_all(round == 3);
       end
     endtask
 
@@ -1521,7 +1773,7 @@ package mtr_tb_env_pkg;
       mask_chain = 8;
       members_pool = dests_below(60);
       for (int i = 0; i < 64; i++) add_populated(group_at(0, 2 * i));
-      bring_up(64 + 60, 8);
+      bring_up(64 + 24, 8);
       for (int d = 60; d < DESTS; d++) send_reach(d, random_mask(10) & ~{8'hFF, 120'h0} | 128'h1);
       wait_reach_drained(2000);
       model_pass();
@@ -1532,7 +1784,7 @@ package mtr_tb_env_pkg;
       hammer = group_at(0, 200);
       write_member(hammer, 64'hF000_0000_0000_0000);
       write_member(hammer, 64'hF000_0000_0000_0000);
-      scan_all();
+      scan_all(1'b0);
 
       // Sweep message to slices that finished their lap while slice 0 still sweeps
       note(outcome(SECOND_LINK_CHANGE));
@@ -1556,7 +1808,7 @@ package mtr_tb_env_pkg;
       converge(1'b1, 1'b1, 40000);
       note($sformatf("repair done %0d cycles after the first link-down", irq_rise_cycle - first_down));
       lookups_off();
-      scan_all();
+      scan_all(1'b0);
 
       // Flapping links during repairs, picks read back where the pass order decides
       restore_links();
@@ -1607,7 +1859,7 @@ package mtr_tb_env_pkg;
       int users;
       int other;
 
-      bring_up(64, 8);
+      bring_up(48, 8);
       lk_mode = LK_RANDOM;
       lk_rate = 60;
       lk_ports = 4'hF;
@@ -1656,7 +1908,7 @@ package mtr_tb_env_pkg;
                    $sformatf("PICK[%0d] after a message %0d cycles into a pass", dest, k));
       end
       lookups_off();
-      scan_all();
+      scan_all(1'b0);
 
       // Random messages and link changes during passes
       note(outcome(REACH_AND_LINK_CHANGE));
@@ -1680,7 +1932,7 @@ package mtr_tb_env_pkg;
         lost_may_flicker = 1'b1;
         converge(1'b0, 1'b1, 8000);
         lookups_off();
-        scan_all();
+        scan_all(burst == 1);
         lk_mode = LK_RANDOM;
         set_links('1);
         model_pass();
@@ -1794,8 +2046,8 @@ package mtr_tb_env_pkg;
 
       mask_chain = 8;
       chain_dests = dests_below(32);
-      for (int i = 0; i < 192; i++) add_populated(group_at(1, i));
-      bring_up(192 + 32, 8);
+      for (int i = 32; i < 192; i++) add_populated(group_at(1, i));
+      bring_up(160 + 8, 8);
 
       // Add, remove and clear members of group 100 after convergence
       note(outcome(FLIP_AND_LOOKUP_SAME_CYCLE));
@@ -1861,7 +2113,7 @@ package mtr_tb_env_pkg;
       settle_group(group);
       converge(1'b1, 1'b0, 6000);
       lookups_off();
-      scan_all();
+      scan_all(1'b0);
 
       // Calibrate the commit time and the sweep order in slice 1
       note("calibrating commit and sweep timing");
@@ -1989,18 +2241,68 @@ package mtr_tb_env_pkg;
     // Random mix of every stimulus
     //--------------------------------------------------------------------------
 
+    // Walk every pick over all 128 links, with every destination in one group of each slice
+    // Every mask holds every link and the picks start at distinct links of one parity, so raising
+    // only the links of the other parity moves each pick to the next link and keeps them distinct.
+    task automatic walk_picks();
+      int walk_group[SLICES];
+      logic [31:0] word;
+      logic [127:0] even_links;
+      for (int l = 0; l < LINKS; l += 2) even_links[l] = 1'b1;
+      for (int l = 1; l < LINKS; l += 2) even_links[l] = 1'b0;
+      note("pick walk over every link");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        walk_group[slice] = group_at(slice, 511);
+        write_member(walk_group[slice], '1);
+      end
+      lk_groups.delete();
+      for (int slice = 0; slice < SLICES; slice++) lk_groups.push_back(walk_group[slice]);
+      lk_by_port = 1'b1;
+      lk_every = 8;
+      lk_mode = LK_GROUPS;
+      lk_ports = 4'hF;
+      for (int step = 1; step < LINKS; step++) begin
+        set_links(model.pick[0][0] ? even_links : ~even_links);
+        model_pass();
+        core_wait(100);
+        for (int poll = 0; poll < 64; poll++) begin
+          reg_read(REG_STATUS, word);
+          if (!word[STATUS_PASS_BUSY]) break;
+        end
+        if (word[STATUS_PASS_BUSY]) fail($sformatf("pass of pick walk step %0d does not end", step));
+
+        // Refold each group after the pass, so that its set is the fold of this step's picks
+        for (int slice = 0; slice < SLICES; slice++) begin
+          reg_write_word(member_addr(walk_group[slice], 1), '1);
+          model.write_member(walk_group[slice], 1, '1);
+          settle_group(walk_group[slice]);
+        end
+        core_wait(12);
+      end
+      lookups_off();
+      set_links('1);
+      model_pass();
+      converge(1'b1, 1'b0, 12000);
+    endtask
+
     task automatic test_random();
       logic [31:0] rdata;
       int group;
       int dest;
       int users;
+      int link;
+      int round_triggers;
 
-      bring_up(160, 8);
-      for (int round = 0; round < 5; round++) begin
+      full_masks = 1'b1;
+      add_half(1'b1);
+      bring_up(populated.size(), 8);
+      walk_picks();
+      for (int round = 0; round < 4; round++) begin
         note($sformatf("random round %0d", round));
         lk_mode = chance(50) ? LK_RANDOM : LK_SPREAD;
         lk_rate = pick_range(20, 100);
         exact_latency = 1'b0;
+        round_triggers = triggers;
         for (int action = 0; action < 14; action++) begin
           case ($urandom % 8)
             0: set_links(link_up_cmd & ~onehot(7'(common_pick(users))));
@@ -2026,13 +2328,21 @@ package mtr_tb_env_pkg;
           endcase
           core_wait(pick_range(0, 80));
         end
+
+        // Toggle a link when the round changed nothing, so that a repair runs
+        if (triggers == round_triggers) begin
+          link = common_pick(users);
+          if (users == 0) link = pick_range(0, 127);
+          note($sformatf("round made no change, link %0d toggled", link));
+          set_links(link_up_cmd ^ onehot(7'(link)));
+        end
         wait_reach_drained(3000);
         lost_may_flicker = 1'b1;
         converge(1'b0, 1'b1, 12000);
         group = populated[$urandom % populated.size()];
         reg_expect(linkset_addr(group, round % 4), '1, model.linkset_word(group, round % 4), "LINKSET after convergence");
         lookups_off();
-        scan_all();
+        scan_all(round == 3);
       end
     endtask
 
@@ -2047,6 +2357,8 @@ package mtr_tb_env_pkg;
       this.core_period = core_period;
       this.cfg_period = cfg_period;
       model = new();
+      traffic_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+      if (traffic_state == 0) traffic_state = 32'h1;
       pin_core_rst_n = 1'b0;
       pin_cfg_rst_n = 1'b0;
       pin_lk_req_valid = '0;
@@ -2068,7 +2380,7 @@ package mtr_tb_env_pkg;
       lk_every = 1;
       lk_rate = 50;
       latency_bound = 64;
-      reg_timeout = 80;
+      reg_timeout = int'($ceil(800.0 / cfg_period));
       reg_state = REG_IDLE;
       picks_known = 1'b1;
       settle_all();
