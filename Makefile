@@ -30,13 +30,27 @@ model:
 -include scripts/scan.mk
 
 # Sign-off of every level, outside CI
-signoff-slice:
+# make signoff rebuilds both levels to GDS from a clean checkout, signs off
+# each, and then runs the project's own scripts. Every step runs even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS = signoff-slice signoff-top check-targets-slice check-targets-top check-targets-bad \
+                scan-shift-slice scan-shift-top scan-shift-bad flat-timing clock-report-slice \
+                clock-report-top timing-cases four-state layout-images
+
+signoff-slice: slice-views
 	signoff run signoff/mtr_slice.toml --out build/signoff/mtr_slice
 
-signoff-top: signoff-slice
+signoff-top: top-final
 	signoff run signoff/mtr_top.toml --out build/signoff/mtr_top
 
-signoff: signoff-top
+signoff: top-final
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 ci:
 	bash .ci/run

@@ -222,7 +222,7 @@ ceilings are twice these (44,000 and 30,000). ``FOLD_WIDTH`` moves the slice
 most: the fold is about 13,000 cells at 64 and about half at 32. The chosen
 value and the counts that decided it are in ``runs/sizing.rst``.
 
-Slice area, derived at 47% starting utilization:
+Slice area was first derived at 47% starting utilization:
 
 .. list-table::
    :header-rows: 1
@@ -238,25 +238,30 @@ Slice area, derived at 47% starting utilization:
    * - core area
      - 12,350 um2, 130 x 95 um
 
-The macro row is 5 x 16.72 = 83.6 um wide and 84 um tall, so 46 um of the
-width is left for the three pin channels and the edges, and an 11 um strip runs
-along the south edge under the macros.
+That slice did not route. Its global route used 96.6% of the M2 to M6
+resources and left 160,597 overflow, most over the west SRAMs and along the
+south strip (``runs/slice_route.rst``). The slice is therefore 170 x 115 um
+(19,550 um2). The macro row is 5 x 16.72 = 83.6 um wide and 84 um tall, so
+the pin channels are 21, 42 and 21 um wide, and a 30 um strip runs along the
+south edge under the macros. The starting utilization is about 25% of the core
+less the macros, against the specification's 47%, and stands as a listed miss.
 
 Slice pins: 12 lookup request, 131 response, ``lk_hold``, 81 update, 2 status,
 80 register access, 2 clock and reset and 10 scan, 319 in all. On M5 at two
-tracks per pin (0.096 um) they need 31 um of the 130 um south edge.
+tracks per pin (0.096 um) they need 31 um of the 170 um south edge.
 
-Top area: 350 x 230 um (80,500 um2, 3:2). Two rows of slices, 2 x 130 + 10 um
-channel + 15 um west column + 65 um east column = 350 um wide, and
-2 x 95 + 40 um spine = 230 um tall. The four slices take 49,400 um2 and the
+Top area: 430 x 286.74 um (123,300 um2, 3:2). Two rows of slices, 2 x 170 + 10 um
+channel + 15 um west column + 65 um east column = 430 um wide, and
+2 x 115 + 57 um spine = 287 um tall. The four slices take 78,200 um2 and the
 keep-out 3,000 um2. The top's own 15,000 cells (about 1,900 um2, *estimate*)
 and two mask SRAMs (722 um2) sit in the spine and the east column.
 
 Top pins: west 570 (lookups 568, ``core_clk`` and ``core_rst_n``), south 264
 (reachability 136, ``link_up`` 128), north 106 (register port 83, ``irq``,
 ``cfg_clk``, ``cfg_rst_n`` and 20 test pins). At two M4 tracks per pin the west
-pins need 55 um next to the spine, and the south pins need 26 um of M5 under
-the 65 um east column.
+pins need 55 um next to the spine. The north and south pins are on M7, because
+the north pins sit above the north-east slice, whose abstract blocks M1 to M6,
+and the south pins need 26 um of the 65 um east column.
 
 Floorplan
 ---------
@@ -277,15 +282,15 @@ Top
 ~~~
 
 The north row of slices is placed R0 and the south row MX, so every slice's
-pins face the 40 um spine. The plain channel between the two slices of a row
+pins face the 57 um spine. The plain channel between the two slices of a row
 is 10 um, the most the requirements allow. The west column holds the lookup
 ingress and output registers next to the west pins. The spine holds both
 crossbars at its west end and the update channel along its length. The east
 column holds the 60 x 50 um keep-out at the north-east corner (no cells, no
 M1 to M7 routing, the M8 and M9 grid passing over it) and, below it, the
 intake, mask SRAMs, recompute, repair control and registers, next to the south
-pins. The register port pins on the north edge sit west of the keep-out, and
-their wires run down on M7 over the north-east slice. The top routes signals
+pins. The register port pins on the north edge sit on M7 west of the keep-out,
+and their wires run down on M7 over the north-east slice. The top routes signals
 on M1 to M7 and power on M8 and M9.
 
 Timing budgets

@@ -37,16 +37,20 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
-# Abstract and timing views of the routed slice for the top
-# Each corner is written in a session of its own.
+# Abstract and timing views of the slice for the top
+# Each corner is written in a session of its own. They come from the routed
+# database and its SPEF, or with SLICE_VIEW_STAGE=3_place from the placed one
+# with estimated parasitics, which lets CI synthesize the top early.
 SLICE_VIEWS = build/mtr_slice/views
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_SOURCE = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-final,slice-place)
 
-slice-views: slice-final
+slice-views: $(SLICE_VIEW_SOURCE)
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)/mtr_slice.lef
 
-$(SLICE_VIEWS)/mtr_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/mtr_slice/views.tcl constraints/mtr_slice.sdc
+$(SLICE_VIEWS)/mtr_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/mtr_slice/views.tcl constraints/mtr_slice.sdc
 	for corner in SS TT FF; do \
-	  $(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" VIEW_CORNER=$$corner \
+	  $(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" VIEW_CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/mtr_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 

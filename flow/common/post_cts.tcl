@@ -13,8 +13,11 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# Keep the database for inspection when legalization fails
-if {[catch {detailed_placement} message]} {
+# Legalize, letting the few cells of a full channel move far
+# Hold buffers fill the channels between the SRAM columns, and the default
+# reach of 100 rows left a handful of cells unplaced.
+# Keep the database for inspection when legalization fails.
+if {[catch {detailed_placement -max_displacement {2000 400}} message]} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
   error $message
 }

@@ -35,3 +35,6 @@ export PRE_CTS_TCL = $(MTR_FLOW)/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MTR_FLOW)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export FASTROUTE_TCL = $(MTR_FLOW)/common/fastroute.tcl

@@ -15,11 +15,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-export DIE_AREA = 0 0 130 95.04
+export DIE_AREA = 0 0 170 115.02
 # The core stands one row in from the north and south edges and four sites
 # in from the others, so that the rails lie inside the die, reach the straps
 # and make no supply pins of their own.
-export CORE_AREA = 0.216 0.27 129.784 94.77
+export CORE_AREA = 0.216 0.27 169.784 114.75
 export POST_FLOORPLAN_TCL = $(MTR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -30,7 +30,8 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export PDN_TCL = $(MTR_FLOW)/mtr_slice/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The slice is sized by its wires, so its cells are spread out to route.
+export PLACE_DENSITY = 0.45
 export PRE_IO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_slice/io_placement.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export SCAN_CHAINS = 4

@@ -7,13 +7,19 @@ set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LI
 foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+set stage $::env(VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Read the constraints of the built tree without port drivers
 set ::clock_tree_built 1
 set ::block_view 1
 read_sdc $::env(MTR_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(MTR_FLOW)/common/set_rc.tcl
+  estimate_parasitics -placement
+}
 
 # Write the timing model and, once, the abstract
 set views $::env(MTR_ROOT)/build/mtr_slice/views
@@ -22,4 +28,4 @@ write_timing_model -library_name mtr_slice_$corner -cell_name mtr_slice $views/m
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/mtr_slice.lef
 }
-puts "Slice views for $corner in $views"
+puts "Slice views for $corner from $stage in $views"

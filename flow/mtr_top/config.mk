@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MASK_SRAM) $(SLICE_VIEWS)/mtr_sli
 # The core stands one row in from the north and south edges and four sites
 # in from the others, so that the rails lie inside the die, reach the straps
 # and make no supply pins of their own.
-export DIE_AREA = 0 0 350 230.04
-export CORE_AREA = 0.216 0.27 349.784 229.77
+export DIE_AREA = 0 0 430 286.74
+export CORE_AREA = 0.216 0.27 429.784 286.47
 export POST_FLOORPLAN_TCL = $(MTR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_top/macros.tcl
 # The macros are placed by script, and the macro placer only checks them
@@ -41,6 +41,9 @@ export PDN_TCL = $(MTR_FLOW)/mtr_top/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_top/io_placement.tcl
+# North and south pins on M7: the register port pins sit above the north-east
+# slice, whose abstract blocks M1 to M6, and their wires run down over it.
+export IO_PLACER_V = M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export SCAN_CHAINS = 9
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
@@ -48,6 +51,10 @@ export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The slice's layout is merged into the top's GDS. The fakerams have no
+# layout of their own in the kit, so their cells stay empty.
+export ADDITIONAL_GDS = $(MTR_ROOT)/build/mtr_slice/results/asap7/mtr_slice/base/6_final.gds
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(MTR_FLOW)/mtr_top/final_report.tcl

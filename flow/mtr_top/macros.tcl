@@ -23,7 +23,7 @@ set slice_height [to_microns [$slice_master getHeight]]
 set west_column 15.0
 set channel 10.0
 set x_west [expr {$core_left + $west_column}]
-set x_east [expr {$x_west + $slice_width + $channel}]
+set x_east [track_floor [expr {$x_west + $slice_width + $channel}] M4]
 set spine [expr {$core_top - $core_bottom - 2 * $slice_height}]
 set east_column [expr {$core_right - $x_east - $slice_width}]
 puts "Top columns: west $west_column um, channel $channel um, east $east_column um, spine $spine um"

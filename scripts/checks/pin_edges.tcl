@@ -55,8 +55,8 @@ if {$level eq "slice"} {
   set keepout_left [lindex [corner_keepout $block] 0]
   set groups [list \
     lookup {lk_* core_clk core_rst_n} west M4 {} \
-    reachability {reach_* link_up*} south M5 [list $east_column [$die xMax]] \
-    register {reg_* irq cfg_clk cfg_rst_n scan_* test_mode} north M5 [list [$die xMin] $keepout_left]]
+    reachability {reach_* link_up*} south M7 [list $east_column [$die xMax]] \
+    register {reg_* irq cfg_clk cfg_rst_n scan_* test_mode} north M7 [list [$die xMin] $keepout_left]]
 }
 
 # Check every signal port against its group
