@@ -92,3 +92,8 @@ flow-check: slice-place
 
 top-check: top-place
 	CHECK_LEVEL=top $(CHECK_FLOORPLAN)
+
+# Bump feed points for the top's drop analysis, as the [power] lines of
+# signoff/mtr_top.toml
+ir-sources: top-floorplan
+	@IR_DATABASE=$(TOP_RESULTS)/2_floorplan.odb openroad -exit -no_splash scripts/ir_sources.tcl | grep '^sources'
