@@ -5,9 +5,11 @@ set ::clock_tree_built 1
 read_sdc $::env(MTR_SDC)
 estimate_parasitics -placement
 
-# Order the chains by clock leaf and hang the SRAM clock pins on the tree
+# Order the chains by clock leaf, and clock the slices and SRAMs
 source $::env(MTR_FLOW)/common/query.tcl
 source $::env(MTR_FLOW)/common/scan_reorder.tcl
+source $::env(MTR_FLOW)/common/clock_hang.tcl
+source $::env(MTR_FLOW)/common/block_clock.tcl
 source $::env(MTR_FLOW)/common/sram_clock.tcl
 estimate_parasitics -placement
 

@@ -3,6 +3,48 @@
 source $::env(MTR_FLOW)/common/query.tcl
 set block [ord::get_db_block]
 
+# Nearest point beside the macros
+# A top pin can lie over a slice, and a buffer placed there cannot be
+# legalized, so it moves just past the nearest edge of the macro under it.
+proc near_box {box x y margin} {
+  return [expr {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin}]
+}
+
+proc clear_of_macros {block x y} {
+  set margin [to_dbu 3.0]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set core [$block getCoreArea]
+  foreach box $macros {
+    if {![near_box $box $x $y $margin]} {
+      continue
+    }
+    set best {}
+    set best_distance 1e18
+    foreach point [list [list [expr {[$box xMin] - $margin}] $y] [list [expr {[$box xMax] + $margin}] $y] \
+                        [list $x [expr {[$box yMin] - $margin}]] [list $x [expr {[$box yMax] + $margin}]]] {
+      lassign $point px py
+      if {$px < [$core xMin] || $px > [$core xMax] - $margin || $py < [$core yMin] || $py > [$core yMax] - $margin} {
+        continue
+      }
+      set clear 1
+      foreach other $macros {
+        if {[near_box $other $px $py $margin]} {
+          set clear 0
+        }
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$clear && $distance < $best_distance} {
+        set best $point
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return [list $x $y]
+}
+
 # Buffer each clock port at its pin
 # The port's specified driver (BUFx4) cannot drive the wire to a root buffer
 # placed in the middle of the block within the 70 ps clock transition limit.
@@ -16,7 +58,7 @@ foreach port [$block getBTerms] {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "[$port getName]_root_buffer"]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [to_dbu 3.0])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [to_dbu 1.0])}]
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[clear_of_macros $block $x $y]
   $buffer setPlacementStatus PLACED
   set root [odb::dbNet_create $block "[$port getName]_root"]
   $root setSigType CLOCK
@@ -42,3 +84,21 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
+
+# Take the hardened blocks' clock pins off the clock net
+# block_clock.tcl clocks them from the root and delays the top's tree to meet
+# their own insertion delay.
+set ::block_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend ::block_clock_pins [list [$inst getName] [[$term getMTerm] getName]]
+        $term disconnect
+      }
+    }
+  }
+}
+puts "Block clock pins taken off the tree: [llength $::block_clock_pins]"

@@ -21,6 +21,8 @@ export ADDITIONAL_LIBS = $(MASK_SRAM) $(SLICE_VIEWS)/mtr_slice_SS.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MASK_SRAM) $(SLICE_VIEWS)/mtr_slice_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MASK_SRAM) $(SLICE_VIEWS)/mtr_slice_FF.lib
+# The slice registers' mean clock insertion at SS, written with its views
+export SLICE_CLOCK_INSERTION = $(shell cat $(SLICE_VIEWS)/mtr_slice_insertion_ps 2>/dev/null)
 
 # Floorplan
 # The core stands one row in from the north and south edges and four sites

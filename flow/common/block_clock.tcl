@@ -1,0 +1,96 @@
+# Hardened block clocks
+
+# Clock each slice so that its registers meet the top's
+# The slices were taken off the tree before it was built. Each slice clock pin
+# gets a BUFx12f of its own beside it, fed from the clock root, and the top's
+# tree gets a delay chain at its root long enough that the top's registers
+# fire with the slices' registers: the pin's arrival plus the slice's own mean
+# insertion delay (SLICE_CLOCK_INSERTION, ps at SS, from its timing views).
+# The chain is common to every top register, so it adds no skew, where the
+# tree builder's balancing delay buffers had added 166 ps.
+if {![info exists ::block_clock_pins] || [llength $::block_clock_pins] == 0} {
+  return
+}
+set block [ord::get_db_block]
+set insertion $::env(SLICE_CLOCK_INSERTION)
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set root [$block findNet core_clk_root]
+if {$root eq "NULL"} {
+  error "block_clock: no core_clk_root net"
+}
+
+proc block_clock_pin_mean {pins} {
+  set total 0.0
+  foreach entry $pins {
+    set total [expr {$total + [get_property [clock_pin [lindex $entry 0] [lindex $entry 1]] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Buffer each slice clock pin beside the slice, from the root
+set leaf_buffers {}
+foreach entry $::block_clock_pins {
+  lassign $entry name pin
+  set term [[$block findInst $name] findITerm $pin]
+  lassign [$term getAvgXY] ok x y
+  set buffer [odb::dbInst_create $block $master "block_clock_[string map {. _ [ _ ] _} $name]"]
+  $buffer setLocation {*}[clear_of_macros $block $x $y]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block "[$buffer getName]_clk"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $term connect $leaf
+  [$buffer findITerm A] connect $root
+  lappend leaf_buffers $buffer
+}
+global_connect
+estimate_parasitics -placement
+
+# Delay the top's tree by a chain at its root
+set top_mean [clock_register_mean]
+set pin_mean [block_clock_pin_mean $::block_clock_pins]
+set lag [expr {$pin_mean + $insertion - $top_mean}]
+puts [format "block_clock: top registers %.1f ps, slice pins %.1f ps, slice insertion %.1f ps, lag %.1f ps" \
+  $top_mean $pin_mean $insertion $lag]
+set driver [lindex [lmap term [$root getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+lassign [$driver getLocation] chain_x chain_y
+set stages 0
+for {set round 0} {$round < 3 && $lag > 15.0} {incr round} {
+  set count [expr {max(1, round($lag / 30.0))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set source [$block findNet core_clk_root]
+    set loads [lmap term [$source getITerms] {
+      expr {[$term isInputSignal] && [$term getInst] ni $leaf_buffers ? $term : [continue]}
+    }]
+    set stage [odb::dbInst_create $block $master "block_clock_delay_$stages"]
+    $stage setLocation $chain_x $chain_y
+    $stage setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "block_clock_delay_${stages}_clk"]
+    $net setSigType CLOCK
+    foreach term $loads {
+      $term disconnect
+      $term connect $net
+    }
+    [$stage findITerm A] connect $source
+    [$stage findITerm Y] connect $net
+    incr stages
+  }
+  global_connect
+  estimate_parasitics -placement
+  set top_mean [clock_register_mean]
+  set lag [expr {[block_clock_pin_mean $::block_clock_pins] + $insertion - $top_mean}]
+  puts [format "block_clock: %d chain stages, top registers %.1f ps, lag %.1f ps" $stages $top_mean $lag]
+}
+
+# Move the slice buffers down the tree where the top's registers fire later
+if {$lag < -15.0} {
+  set candidates [clock_candidates]
+  foreach entry $::block_clock_pins buffer $leaf_buffers {
+    lassign $entry name pin
+    lassign [[[$block findInst $name] findITerm $pin] getAvgXY] ok x y
+    clock_hang $buffer [clock_pin $name $pin] $candidates $x $y [expr {$top_mean - $insertion}]
+  }
+  estimate_parasitics -placement
+  set lag [expr {[block_clock_pin_mean $::block_clock_pins] + $insertion - [clock_register_mean]}]
+}
+puts [format "block_clock: slice registers %.1f ps after the top's" $lag]

@@ -1,0 +1,109 @@
+# Clock pins hung on the built tree
+
+# Pin of an instance for a timing query, with the name's brackets escaped once
+proc clock_pin {inst_name pin_name} {
+  set plain [string map {\\[ [ \\] ]} $inst_name]
+  return [get_pins "[string map {[ \\[ ] \\]} $plain]/$pin_name"]
+}
+
+# Check that a clock net is reached from the clock port through buffers only
+proc clock_free_net {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Ungated tree nets with their driver's place and arrival
+proc clock_candidates {} {
+  set candidates {}
+  foreach pin [get_pins -hierarchical */Y] {
+    set cell [get_cells -of_objects $pin]
+    if {$cell eq "NULL" || ![string match BUF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set net [sta::sta_to_db_net $net]
+    if {[$net getSigType] ne "CLOCK" || ![clock_free_net $net]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lassign [[[sta::sta_to_db_inst $cell] findITerm Y] getAvgXY] ok x y
+    if {$ok && [string is double -strict $arrival]} {
+      lappend candidates [list $net $x $y $arrival]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "clock_hang: no ungated tree net found"
+  }
+  return $candidates
+}
+
+# Rank the tree nets for a buffer input by the predicted pin arrival
+# The buffer and its load take about 30 ps at SS, and the input wire about
+# 0.6 ps a micron.
+proc clock_ranked {candidates x y target} {
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net cx cy arrival
+    set distance [to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+    lappend ranked [list [expr {abs($arrival + 30.0 + 0.6 * $distance - $target) + 0.2 * $distance}] $candidate]
+  }
+  return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+}
+
+# Feed a buffer from the tree net that brings its load pin nearest the target
+# The best few predicted nets are each tried and measured.
+proc clock_hang {buffer pin candidates x y target} {
+  set best {}
+  set best_error 1e12
+  foreach candidate [lrange [clock_ranked $candidates $x $y $target] 0 5] {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $candidate
+    }
+    if {$error < 8.0} {
+      break
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $best 0]
+  return $best
+}
+
+# Mean clock arrival of the core_clk registers
+proc clock_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match DFF* $cell] && ![string match SDF* $cell]} {
+      continue
+    }
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
