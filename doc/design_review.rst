@@ -6,8 +6,8 @@ requirements and the plan, and who reported only faults that they could show
 with a failing case. A second reading of the plan later found four more cases
 (R2-1 to R2-4). Rows F-1 to F-3 are faults that the models and the testbench
 found in the design itself. Each row names the test or run that covers it. Bench runs are
-named by their plusargs (``test=NAME``), and their status is in
-``tb/pending`` and the README.
+named by their plusargs (``test=NAME``). Every bench run passes (CI), and
+misses of the layout and timing checks are in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -90,14 +90,18 @@ named by their plusargs (``test=NAME``), and their status is in
        its 2% share.
      - Feeds spread over 16 um bump pads on a 40 um pitch, and M8 and M9
        straps sized from the 2% share at 5.6 W/mm2.
-     - ``signoff`` ir on the floorplanned top (not run yet)
+     - ``signoff`` ir on the routed top, fed at the bump pads of
+       ``scripts/ir_sources.tcl``, and ``check ir_*`` of
+       ``make check-targets-top`` (not run yet: no routed top)
    * - DR-10
      - medium
      - A 50 ps early SRAM clock built from tree buffers shrinks to about
        25 ps at FF and leaves no hold margin on the SRAM pins.
      - An early arrival of at least 45 ps at FF, with registers driving the
        SRAM pins directly. Rev A reports FF hold on SRAM pins at 10 ps too.
-     - FF hold report on every SRAM pin after the clock tree (not run yet)
+     - ``make clock-report-slice`` and ``-top``: SRAM clock lead at FF
+       against 45 ps, and FF hold on every SRAM pin at 10 ps of uncertainty
+       (see ``runs/slice_cts.rst`` and the README for the figures)
    * - R2-1
      - high
      - A sweep extend sent to a slice that has already finished its lap is

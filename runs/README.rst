@@ -65,5 +65,71 @@ not give.
      - -
      - 21,268 instances
      - ``top_place.rst``
+   * - slice-cts-trials
+     - ``mtr_slice``
+     - 6bd678e (130 x 95 um)
+     - clock tree, trials 3 to 7
+     - +0.1 (trial 7)
+     - 0
+     - +5.0 (trial 7)
+     - -
+     - -
+     - 3,123, 410 hold buffers (trial 7)
+     - ``slice_cts.rst``
+   * - slice-grt-1
+     - ``mtr_slice``
+     - b55a4aa (130 x 95 um)
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 160,597 (96.6% of M2 to M6 in use)
+     - -
+     - -
+     - ``slice_route.rst``
+   * - slice-place-3
+     - ``mtr_slice``
+     - 7dff8e4 at density 0.62 (170 x 115 um)
+     - clock tree; global route stopped
+     - +81.7 (placement)
+     - -
+     - -
+     - 20,696 after 2 iterations (probe)
+     - -
+     - 3,127
+     - ``slice_route.rst``
+   * - slice-place-4
+     - ``mtr_slice``
+     - 7dff8e4 (170 x 115 um, density 0.45)
+     - detailed placement
+     - +50.7
+     - 0
+     - -11.9
+     - 1,345 after 2 iterations at 15% adjustment (probe)
+     - -
+     - 3,158 (27,249 instances)
+     - ``slice_route.rst``
+   * - top-place-3
+     - ``mtr_top``
+     - 7dff8e4 (430 x 286.74 um), slices by clock-tree views
+     - detailed placement
+     - -53.6
+     - -136.2
+     - +2.7
+     - -
+     - -
+     - 2,552 (23,144 instances)
+     - ``top_cts.rst``
+   * - top-cts-2
+     - ``mtr_top``
+     - ffae343, slices by clock-tree views
+     - global route with overflow
+     - -
+     - -
+     - -
+     - 9,686 after 30 iterations
+     - -
+     - 4,688 hold buffers added
+     - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.

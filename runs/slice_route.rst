@@ -36,3 +36,40 @@ well below the specification's 47%, which is listed in ``signoff/pending``.
 Reducing ``FOLD_WIDTH`` to 32 was not taken: it removes about 2,800 cells,
 too little of the wiring, and doubles the sweep's fold cycles against the
 repair-time goal.
+
+Second global route, 170 x 115 um
+---------------------------------
+
+Probes of two congestion iterations with ``-allow_congestion`` (on the placed
+database) judged the placement density and the layer adjustment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement density
+     - Layer adjustment
+     - M2 to M6 in use
+     - Overflow
+   * - 0.62
+     - 25% (platform)
+     - 42.1%
+     - 20,696
+   * - 0.45
+     - 25% (platform)
+     - 42.6%
+     - 9,465
+   * - 0.45
+     - 15%
+     - 37.1%
+     - 1,345
+
+The rest sat in the centre of the south strip and the centre channel, on the
+read buses of the east SRAMs (``u_link_a1.rdata``, ``u_link_b1.rdata``) and
+``fold_result``, which the placer gathers near the lookup response mux. The
+flow took 0.45 and 15%. The full global route on the clock-tree database
+still ended two rounds of 30 iterations with overflow, each iteration taking
+about 50 s, so the slice's global route now stops after 5 iterations and
+leaves the remainder to detailed routing (``GLOBAL_ROUTE_ARGS`` in the
+slice's settings). A route with no overflow is not reached and is listed in
+``signoff/pending``. Spreading the read-bus consumers, or giving the read
+buses their own channel, is the next step.

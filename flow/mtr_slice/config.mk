@@ -38,9 +38,10 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 
 # Routing
-# Global routing still leaves overflow in the centre channel after its
-# congestion iterations, so it goes on to detailed routing, which must clear
-# it (listed in signoff/pending until it routes clean).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing still left overflow in the centre channel after two rounds
+# of 30 congestion iterations (about 50 s each), so it stops after 5 and goes
+# on to detailed routing, which must clear the rest (listed in signoff/pending
+# until it routes clean).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -51,6 +51,10 @@ export SCAN_CHAINS = 9
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 
 # Routing
+# Global routing leaves overflow over the north-east slice, where the
+# register port's wires cross it, so it goes on to detailed routing, which
+# must clear it (listed in signoff/pending until it routes clean).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
