@@ -113,3 +113,15 @@ found 333 hold endpoints and inserted 817 buffers, and three cells in a full
 channel could not be legalized within the default 100 rows. Detailed
 placement after repair now may move a cell up to 400 rows, and that database
 legalized. Its global route is in ``slice_route.rst``.
+
+Layout
+------
+
+``slice_cts.png`` (made by ``scripts/layout_image.py`` from the slice's
+clock-tree database at 170 x 115 um, commit a5ee0de) shows the macro row
+along the north edge, the cells packed into the centre channel and the
+south strip west of the member column, and the east pin channel nearly
+empty. The read buses of the two east SRAMs therefore cross the member
+column to reach their logic, which is where global routing overflows.
+
+.. image:: slice_cts.png
