@@ -43,5 +43,8 @@ export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 # on to detailed routing, which must clear the rest (listed in signoff/pending
 # until it routes clean).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair after global routing reroutes with the same slow congestion
+# iterations, so it is skipped while the route overflows.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
