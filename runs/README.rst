@@ -131,5 +131,16 @@ not give.
      - -
      - 4,688 hold buffers added
      - ``top_cts.rst``
+   * - slice-route-2
+     - ``mtr_slice``
+     - f34941c (170 x 115 um, density 0.45)
+     - global route, 5 iterations, stopped (EST-0005)
+     - -
+     - -
+     - -
+     - 6,498 (45.9% of M2 to M6 in use)
+     - -
+     - 3,194 with 527 hold buffers (clock-tree database)
+     - ``slice_route.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.

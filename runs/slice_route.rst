@@ -66,10 +66,26 @@ database) judged the placement density and the layer adjustment:
 The rest sat in the centre of the south strip and the centre channel, on the
 read buses of the east SRAMs (``u_link_a1.rdata``, ``u_link_b1.rdata``) and
 ``fold_result``, which the placer gathers near the lookup response mux. The
-flow took 0.45 and 15%. The full global route on the clock-tree database
-still ended two rounds of 30 iterations with overflow, each iteration taking
-about 50 s, so the slice's global route now stops after 5 iterations and
-leaves the remainder to detailed routing (``GLOBAL_ROUTE_ARGS`` in the
-slice's settings). A route with no overflow is not reached and is listed in
-``signoff/pending``. Spreading the read-bus consumers, or giving the read
-buses their own channel, is the next step.
+flow took 0.45 and 15%.
+
+On the clock-tree database the full global route still ended two rounds of
+30 congestion iterations (about 50 s each) with overflow. A route with
+``-allow_congestion`` and 5 iterations ended with::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              335911        163974           48.81%             5 /  1 / 1235
+   M3              396297        214804           54.20%             1 /  3 / 728
+   M4              320255        141630           44.22%             7 /  1 / 2205
+   M5              347122        117576           33.87%             1 /  6 / 867
+   M6              304722        144359           47.37%             4 /  1 / 1463
+   Total          1704307        782343           45.90%            18 / 12 / 6498
+
+but the stage could not go on to detailed routing with it. The flow's
+incremental routes after repair stop on any overflow (GRT-0116), and even
+with those skipped, parasitic estimation after an overflowed route failed
+(``[ERROR EST-0005] Run global_route before estimating parasitics for global
+routing.``) on both levels. Those workarounds were removed again: the flow
+requires a route without overflow and stops at global routing until the
+placement gives one. Spreading the consumers of the east SRAMs' read buses,
+which the placer gathers west of the member column (``slice_cts.png``), or
+giving the read buses a channel of their own, is the next step.

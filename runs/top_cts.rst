@@ -46,6 +46,18 @@ and hold repair still found 1,109 endpoints (worst -205 ps, again
 ``u_select.link_q[17]``) and inserted 4,688 buffers, far over the
 specification's 8% of cell area. Legalization passed.
 
+Global route
+------------
+
+With the north and south pins on M7, the top's global route still ended 30
+congestion iterations with 9,686 overflow, all of it over the north-east
+slice between the register port's pins and the east column (M2 and M3
+demand inside the slice's blockage). Repair after the route also buffered
+those wires over the slice, where legalization failed (DPL-0036). The flow
+stops at global routing until the register port's wires have a path: M7 is
+the only free layer over the slice and runs vertically, so a pin over the
+slice has no horizontal route east.
+
 Not done
 --------
 

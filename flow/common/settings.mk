@@ -38,4 +38,3 @@ export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export FASTROUTE_TCL = $(MTR_FLOW)/common/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/common/pre_global_route.tcl

@@ -38,13 +38,5 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 
 # Routing
-# Global routing still left overflow in the centre channel after two rounds
-# of 30 congestion iterations (about 50 s each), so it stops after 5 and goes
-# on to detailed routing, which must clear the rest (listed in signoff/pending
-# until it routes clean).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair after global routing reroutes with the same slow congestion
-# iterations, so it is skipped while the route overflows.
-export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

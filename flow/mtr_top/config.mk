@@ -51,14 +51,6 @@ export SCAN_CHAINS = 9
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 
 # Routing
-# Global routing leaves overflow over the north-east slice, where the
-# register port's wires cross it, so it goes on to detailed routing, which
-# must clear it (listed in signoff/pending until it routes clean).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair after global routing buffered the register port's long wires over
-# the north-east slice, where no buffer can stand (DPL-0036), so it is skipped
-# and their slew stays a listed miss.
-export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
