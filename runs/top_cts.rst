@@ -44,7 +44,13 @@ The top's own registers still arrive at about 700 ps on average, because the
 builder balances the top's clock-gated branches against the free registers,
 and hold repair still found 1,109 endpoints (worst -205 ps, again
 ``u_select.link_q[17]``) and inserted 4,688 buffers, far over the
-specification's 8% of cell area. Legalization passed.
+specification's 8% of cell area, and hold still ended at -75.5 ps
+(``u_reach_intake.ready_q``). Setup repair after the tree ended at
+-1,041 ps, on paths from ``scan_en`` into the slices' ``scan_en`` pins,
+which the flow leaves free so that shift paths get hold repair; in the
+``func`` mode signoff holds ``scan_en`` at 0, and the shift mode runs at
+10 ns, so these paths are the flow's own, and its multicycle on ``scan_en``
+does not reach the slices' model arcs yet. Legalization passed.
 
 Global route
 ------------
