@@ -53,3 +53,28 @@ views written from the placed slice of the same tree, with ideal clocks.
 
 The slices are timed by their placed-database views and the fakerams by a
 typical-only view, so these top figures are estimates.
+
+Run top-place-3 (430 x 286.74 um)
+---------------------------------
+
+At the grown floorplan (commit 7dff8e4, slices by views from the slice's
+clock-tree database, an *estimate*) the top placed at -53.6 ps worst setup
+and -136.2 ps total. Every failing path is a ready output gated by the
+synchronized core reset (the fix of DR-8), from ``u_core_reset.stage2`` in the
+east column to the west lookup pins and the south reachability pins::
+
+   Startpoint: u_core_reset.stage2$_DFF_PN0_
+   Endpoint: reach_ready (output port clocked by core_clk)
+        2    5.3 1023.1   28.9  110.2 v _10088_/Y (OAI21x1_ASAP7_75t_L)
+        3   12.7  194.1  108.2  218.4 ^ _10089_/Y (INVx8_ASAP7_75t_L)
+                                436.5   data arrival time
+                                382.0   data required time
+                                -54.5   slack (VIOLATED)
+
+   reach_ready -54.5, lk_req_ready[2] -31.8, [1] -27.4, [3] -25.0, [0] -2.9 ps
+
+The one OAI21x1 drives the gating of every ready output across the die, with
+1,023 ps of slew on placement parasitics, which placement repair left in
+place. No register-to-register path fails (the worst is +77.4 ps). A copy of
+the reset gating next to each port group, or a registered reset per group,
+would remove these paths; neither is made yet.
