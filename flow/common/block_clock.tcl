@@ -2,12 +2,12 @@
 
 # Clock each slice so that its registers meet the top's
 # The slices were taken off the tree before it was built. Each slice clock pin
-# gets a BUFx12f of its own beside it, fed from the clock root, and the top's
-# tree gets a delay chain at its root long enough that the top's registers
-# fire with the slices' registers: the pin's arrival plus the slice's own mean
-# insertion delay (SLICE_CLOCK_INSERTION, ps at SS, from its timing views).
-# The chain is common to every top register, so it adds no skew, where the
-# tree builder's balancing delay buffers had added 166 ps.
+# gets a BUFx12f of its own beside it, fed from the clock root. Where the
+# slices' registers (pin arrival plus the slice's mean insertion delay,
+# SLICE_CLOCK_INSERTION in ps at SS, from its timing views) would fire after
+# the top's, a delay chain at the root of the top's tree, common to all its
+# registers, makes up the lag. Where they would fire first, the slice buffers
+# move down the tree instead.
 if {![info exists ::block_clock_pins] || [llength $::block_clock_pins] == 0} {
   return
 }
@@ -58,8 +58,7 @@ set stages 0
 for {set round 0} {$round < 3 && $lag > 15.0} {incr round} {
   set count [expr {max(1, round($lag / 30.0))}]
   for {set index 0} {$index < $count} {incr index} {
-    set source [$block findNet core_clk_root]
-    set loads [lmap term [$source getITerms] {
+    set loads [lmap term [$root getITerms] {
       expr {[$term isInputSignal] && [$term getInst] ni $leaf_buffers ? $term : [continue]}
     }]
     set stage [odb::dbInst_create $block $master "block_clock_delay_$stages"]
@@ -71,7 +70,7 @@ for {set round 0} {$round < 3 && $lag > 15.0} {incr round} {
       $term disconnect
       $term connect $net
     }
-    [$stage findITerm A] connect $source
+    [$stage findITerm A] connect $root
     [$stage findITerm Y] connect $net
     incr stages
   }

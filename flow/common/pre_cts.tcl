@@ -78,9 +78,8 @@ global_connect
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set term [$inst findITerm clk]
-    lappend ::sram_clock_pins [list [$inst getName] [[$term getNet] getName]]
-    $term disconnect
+    lappend ::sram_clock_pins [$inst getName]
+    [$inst findITerm clk] disconnect
   }
 }
 puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"

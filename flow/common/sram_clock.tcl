@@ -21,8 +21,7 @@ set candidates [clock_candidates]
 # otherwise slip past the registers'. The best few predicted nets are each
 # tried and measured, and the closest to the target is kept.
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach entry $::sram_clock_pins {
-  lassign $entry name
+foreach name $::sram_clock_pins {
   set term [[$block findInst $name] findITerm clk]
   lassign [$term getAvgXY] ok x y
   set buffer [odb::dbInst_create $block $master "sram_clock_[string map {. _} $name]"]
@@ -39,8 +38,7 @@ global_connect
 
 # Report the SRAM clock arrivals
 estimate_parasitics -placement
-foreach entry $::sram_clock_pins {
-  set name [lindex $entry 0]
+foreach name $::sram_clock_pins {
   set net [[[$block findInst "sram_clock_[string map {. _} $name]"] findITerm A] getNet]
   puts [format "sram_clock: %s clock %.1f ps (target %.1f), from %s" $name \
     [get_property [clock_pin $name clk] arrival_max_rise] $target [$net getName]]
