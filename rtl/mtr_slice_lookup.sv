@@ -67,7 +67,9 @@ module mtr_slice_lookup (
   logic [1:0]       readback_read_word;
   logic [1:0]       readback_data_ram;
   logic [1:0]       readback_data_word;
-  logic [127:0]     readback_line;
+  logic [1:0][127:0] pair_links;
+  logic [1:0][127:0] pair_line;
+  logic [1:0][31:0]  pair_word;
   logic             response_clk;
   logic [2:0]       loss;
   logic [2:0][3:0]  loss_count;
@@ -161,8 +163,18 @@ module mtr_slice_lookup (
     .gated_clk(response_clk)
   );
 
+  // Choose the bank within each parity pair first, then the pair. Each
+  // pair's SRAMs face one pin channel, so its two read buses meet there and
+  // one bus of each pair, not two, crosses the macro row to the response
+  // register.
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      pair_links[parity] = data_ram[1] ? ram_rdata[2 + parity] : ram_rdata[parity];
+    end
+  end
+
   always_ff @(posedge response_clk) begin
-    response_links <= ram_rdata[data_ram];
+    response_links <= pair_links[data_ram[0]];
   end
 
   always_ff @(posedge clk) begin
@@ -195,8 +207,15 @@ module mtr_slice_lookup (
     readback_data_word <= readback_read_word;
   end
 
-  assign readback_line = ram_rdata[readback_data_ram];
-  assign readback_data = readback_line[32*readback_data_word +: 32];
+  // Narrow the read-back line to its word inside each pair, for the same reason
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      pair_line[parity] = readback_data_ram[1] ? ram_rdata[2 + parity] : ram_rdata[parity];
+      pair_word[parity] = pair_line[parity][32*readback_data_word +: 32];
+    end
+  end
+
+  assign readback_data = pair_word[readback_data_ram[0]];
 
   // Count SRAM cycles lost to lookups
   assign loss[0] = slot_request[0] & lookup_select[{slot_bank[0], 1'b0}];
