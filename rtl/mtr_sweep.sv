@@ -382,9 +382,13 @@ module mtr_sweep (
   end
 
   // Merge dirty destinations, clear the vector when the sweep ends
+  // The gate runs while the sweep is busy and the registers hold until its
+  // last cycle. Its enable comes from registers only: the gate's clock pin
+  // sits near the root of the tree, a whole insertion delay ahead of the
+  // registers that compute busy_next.
   mtr_clock_gate u_vector_gate (
     .clk      (clk),
-    .enable   (message | (sweep_busy & ~busy_next) | ~reset_n),
+    .enable   (message | sweep_busy | ~reset_n),
     .scan_en  (scan_en),
     .gated_clk(vector_clk)
   );
@@ -394,7 +398,7 @@ module mtr_sweep (
       sweep_vector <= '0;
     end else if (message) begin
       sweep_vector <= sweep_vector | sweep_dirty;
-    end else begin
+    end else if (!busy_next) begin
       sweep_vector <= '0;
     end
   end
