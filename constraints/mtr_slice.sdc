@@ -40,12 +40,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
 # Test controls
-# Functional mode holds scan off and the SRAMs enabled. The flow holds only
-# test_mode and leaves scan_en free, so that shift paths get hold repair.
-if {$mode in {flow func}} {
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Functional mode holds scan off and the SRAMs enabled. The flow leaves both
+# free: scan_en so that shift paths get hold repair, and test_mode so that
+# its net is buffered and repaired like any other, which the placer's repair
+# skips on a net held by case analysis.
 if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -118,10 +118,10 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max $outside $test_controls
 set_input_delay {*}$core -min 0 $test_controls
 
-# scan_en changes only with the 10 ns test clock. Where the flow leaves it
-# free, its paths get eleven core cycles, still inside one test period, and
-# keep their hold check at the launch edge.
+# scan_en and test_mode change only with the 10 ns test clock. Where the flow
+# leaves them free, their paths get eleven core cycles, still inside one test
+# period, and keep their hold check at the launch edge.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 11 -from [get_ports scan_en]
-  set_multicycle_path -hold 10 -from [get_ports scan_en]
+  set_multicycle_path -setup 11 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode}]
 }

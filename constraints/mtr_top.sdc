@@ -44,6 +44,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # Test controls
 # Functional mode holds scan off and the SRAMs enabled. The flow holds only
 # test_mode and leaves scan_en free, so that shift paths get hold repair.
+# Left free, test_mode would open the core reset's test bypass, a path from
+# core_rst_n to the ready outputs that only the shift mode has. The flow
+# lifts the case analysis for its placement repair alone, which skips a net
+# held constant (flow/mtr_top/pre_resize.tcl).
 if {$mode in {flow func}} {
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -111,12 +115,15 @@ set_input_delay {*}$cfg -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg -max $cfg_test_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[8]}]
 
-# scan_en and test_mode change only with the 10 ns test clock. Where the flow
-# leaves them free, their paths get eleven core cycles, still inside one test
-# period, and keep their hold check at the launch edge.
+# scan_en changes only with the 10 ns test clock. Where the flow leaves it
+# free, its paths get eleven core cycles, still inside one test period, and
+# keep their hold check at the launch edge. It also reaches the cfg_clk chain,
+# where the bound of the register port's crossing below would otherwise take
+# the multicycle's place.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   set_multicycle_path -hold 10 -from [get_ports scan_en]
+  set_max_delay [expr {11 * $core_period}] -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # Resets

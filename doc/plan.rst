@@ -365,6 +365,21 @@ gates are ``ICGx1_ASAP7_75t_R`` behind ``mtr_clock_gate``, with the test enable
 on ``scan_en``. SRAM enables are forced off when ``test_mode`` is high. In the
 ``shift`` mode every clock runs at 10 ns with ``scan_en`` high.
 
+``scan_en`` and ``test_mode`` change only with the 10 ns test clock. The
+implementation flow runs neither sign-off mode. It leaves ``scan_en`` free,
+so that shift paths get hold repair, and gives the paths from it eleven
+``core_clk`` cycles. The slice's flow leaves ``test_mode`` free too, with the
+same multicycle, so that its net is buffered like any other. The top's flow
+holds ``test_mode`` at 0, because free it would open the core reset's test
+bypass from ``core_rst_n`` to the ready outputs, and lifts the case analysis
+only for the placement repair of its net (``flow/mtr_top/pre_resize.tcl``).
+The multicycle rests on the test environment, not on the design: the
+testbench (``tb/mtr_tb.sv``) fails any run in which either pin changes again
+within eleven ``core_clk`` edges, and its ``+bad_test_controls`` option, which
+pulses ``scan_en`` for three cycles, is seen to fail on it (``ERROR contention
+cycle 43: scan_en or test_mode changed 2 core_clk cycles after its last
+change``).
+
 Power
 -----
 

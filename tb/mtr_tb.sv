@@ -112,6 +112,36 @@ module mtr_tb;
     apply_pins();
   end
 
+  // The flow's constraints give paths from scan_en and test_mode eleven
+  // core_clk cycles (their multicycle in constraints/mtr_top.sdc and
+  // constraints/mtr_slice.sdc), so neither may change again within eleven
+  // core_clk edges of its last change.
+  logic [1:0] test_controls_last;
+  int         test_controls_age = 11;
+
+  always @(posedge bus.core_clk) begin
+    if ({bus.scan_en, bus.test_mode} !== test_controls_last) begin
+      if (test_controls_age < 11 && env != null) begin
+        env.fail($sformatf("scan_en or test_mode changed %0d core_clk cycles after its last change", test_controls_age));
+      end
+      test_controls_last = {bus.scan_en, bus.test_mode};
+      test_controls_age = 0;
+    end else if (test_controls_age < 11) begin
+      test_controls_age++;
+    end
+  end
+
+  // A bad input for the check above: +bad_test_controls pulses scan_en for
+  // three core_clk cycles, and the run must fail on it
+  initial begin
+    if ($test$plusargs("bad_test_controls")) begin
+      repeat (40) @(posedge bus.core_clk);
+      #(0.1) force bus.scan_en = 1'b1;
+      repeat (3) @(posedge bus.core_clk);
+      #(0.1) release bus.scan_en;
+    end
+  end
+
   // Stop a run that hangs
   initial begin : watchdog
     #(300.0 * 1000.0);

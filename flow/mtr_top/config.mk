@@ -43,12 +43,18 @@ export PDN_TCL = $(MTR_FLOW)/mtr_top/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_top/io_placement.tcl
+export PRE_RESIZE_TCL = $(MTR_FLOW)/mtr_top/pre_resize.tcl
 # North and south pins on M7: the register port pins sit above the north-east
 # slice, whose abstract blocks M1 to M6, and their wires run down over it.
 export IO_PLACER_V = M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export SCAN_CHAINS = 9
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
+
+# Clock tree
+# The builder spread the top's registers over 245 ps at SS; each far clock
+# leaf is moved towards the mean after the tree (flow/common/leaf_balance.tcl).
+export LEAF_BALANCE = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
