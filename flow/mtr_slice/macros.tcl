@@ -56,3 +56,28 @@ place_sram [lindex $members 0] $x_member [expr {$row_bottom + $member_height}] R
 place_sram [lindex $members 1] $x_member $row_bottom R0
 place_sram [lindex $high_pair 0] $x_a1 $row_bottom MY
 place_sram [lindex $high_pair 1] $x_b1 $row_bottom R0
+
+# Keep the placer's logic out of the upper pair channels
+# Logic that the placer gathered between a pair's SRAMs talked to the centre
+# channel over B0 or A1, where M6 is the only free horizontal layer, and the
+# crossing overflowed global routing. Soft blockages keep global placement
+# out of each pair channel above the SRAMs' read data pins, so that the pair's
+# read muxes stay beside those pins while the rest sits in the south strip and
+# its wires rise in the channel. Repair and legalization may still use them.
+set read_top 0.0
+foreach mterm [$sram_master getMTerms] {
+  if {[string match {rd_out*} [$mterm getName]]} {
+    set read_top [expr {max($read_top, [to_microns [[$mterm getBBox] yMax]])}]
+  }
+}
+if {$read_top == 0.0} {
+  error "found no rd_out pins on [$sram_master getName]"
+}
+set block [ord::get_db_block]
+set core_top_dbu [[$block getCoreArea] yMax]
+set blockage_bottom [expr {$row_bottom + $read_top}]
+foreach {west_edge east_edge} [list [expr {$x_a0 + $sram_width}] $x_b0 [expr {$x_a1 + $sram_width}] $x_b1] {
+  set blockage [odb::dbBlockage_create $block [to_dbu $west_edge] [to_dbu $blockage_bottom] [to_dbu $east_edge] $core_top_dbu]
+  $blockage setSoft
+}
+puts "Slice pair channels: soft placement blockages from [format %.2f $blockage_bottom] um to the core top"
