@@ -6,8 +6,8 @@
 # slices' registers (pin arrival plus the slice's mean insertion delay,
 # SLICE_CLOCK_INSERTION in ps at SS, from its timing views) would fire after
 # the top's, a delay chain at the root of the top's tree, common to all its
-# registers, makes up the lag. Where they would fire first, the slice buffers
-# move down the tree instead.
+# registers, makes up the lag. Where they would fire first, a chain in front
+# of each slice buffer does.
 if {![info exists ::block_clock_pins] || [llength $::block_clock_pins] == 0} {
   return
 }
@@ -81,15 +81,30 @@ for {set round 0} {$round < 3 && $lag > 15.0} {incr round} {
   puts [format "block_clock: %d chain stages, top registers %.1f ps, lag %.1f ps" $stages $top_mean $lag]
 }
 
-# Move the slice buffers down the tree where the top's registers fire later
-if {$lag < -15.0} {
-  set candidates [clock_candidates]
-  foreach entry $::block_clock_pins buffer $leaf_buffers {
-    lassign $entry name pin
-    lassign [[[$block findInst $name] findITerm $pin] getAvgXY] ok x y
-    clock_hang $buffer [clock_pin $name $pin] $candidates $x $y [expr {$top_mean - $insertion}]
+# Delay the slice buffers where the top's registers fire later
+# A short chain beside each slice buffer makes up the lead. Hanging the
+# buffers lower on the tree instead found no net near a slice with the right
+# arrival, and overshot by 51 ps.
+for {set round 0} {$round < 3 && $lag < -15.0} {incr round} {
+  set count [expr {max(1, round(-$lag / 20.0))}]
+  foreach buffer $leaf_buffers {
+    for {set index 0} {$index < $count} {incr index} {
+      set input [[$buffer findITerm A] getNet]
+      set stage [odb::dbInst_create $block $master "block_clock_slow_$stages"]
+      $stage setLocation {*}[$buffer getLocation]
+      $stage setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "block_clock_slow_${stages}_clk"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $net
+      incr stages
+    }
   }
+  global_connect
   estimate_parasitics -placement
   set lag [expr {[block_clock_pin_mean $::block_clock_pins] + $insertion - [clock_register_mean]}]
+  puts [format "block_clock: %d slice buffer stages in all, lag %.1f ps" $stages $lag]
 }
 puts [format "block_clock: slice registers %.1f ps after the top's" $lag]

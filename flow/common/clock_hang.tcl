@@ -26,8 +26,10 @@ proc clock_free_net {net} {
   return 0
 }
 
-# Ungated tree nets with their driver's place and arrival
-proc clock_candidates {} {
+# Ungated tree nets of one clock with their driver's place and arrival
+# The top has a tree of each clock, and a net of the other clock's tree
+# would put the pin in the wrong domain.
+proc clock_candidates {{clock core_clk}} {
   set candidates {}
   foreach pin [get_pins -hierarchical */Y] {
     set cell [get_cells -of_objects $pin]
@@ -42,6 +44,9 @@ proc clock_candidates {} {
     if {[$net getSigType] ne "CLOCK" || ![clock_free_net $net]} {
       continue
     }
+    if {[lsearch -exact [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}] $clock] < 0} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     lassign [[[sta::sta_to_db_inst $cell] findITerm Y] getAvgXY] ok x y
     if {$ok && [string is double -strict $arrival]} {
@@ -49,7 +54,7 @@ proc clock_candidates {} {
     }
   }
   if {[llength $candidates] == 0} {
-    error "clock_hang: no ungated tree net found"
+    error "clock_hang: no ungated tree net of $clock found"
   }
   return $candidates
 }

@@ -9,9 +9,19 @@ estimate_parasitics -placement
 source $::env(MTR_FLOW)/common/query.tcl
 source $::env(MTR_FLOW)/common/scan_reorder.tcl
 source $::env(MTR_FLOW)/common/clock_hang.tcl
+if {[env_var_equals LEAF_BALANCE 1]} {
+  source $::env(MTR_FLOW)/common/leaf_balance.tcl
+}
 source $::env(MTR_FLOW)/common/block_clock.tcl
 source $::env(MTR_FLOW)/common/sram_clock.tcl
 estimate_parasitics -placement
+
+# Where the leaves were balanced, the registers' mean arrival moved, so the
+# port budgets are read again from the final tree
+if {[env_var_equals LEAF_BALANCE 1]} {
+  read_sdc $::env(MTR_SDC)
+  estimate_parasitics -placement
+}
 
 repair_timing_helper
 

@@ -1,0 +1,112 @@
+# Clock leaf balancing after the tree
+
+# The tree builder left the top's own registers spread over about 245 ps at
+# SS (548 to 793 ps): its taps over the slices move to the free columns and
+# the spine, and it balances the clock-gated branches coarsely. Registers
+# clocked late then need their lateness in hold buffers on every path from a
+# port or an early register. Each clock leaf buffer whose registers fire far
+# from the mean is moved: an early one gets a short chain in front of it, and
+# a late ungated one is fed from an earlier net of the ungated tree. A leaf
+# under a clock gate only ever gets a chain, so that it keeps its gate.
+set block [ord::get_db_block]
+set leaf_window 25.0
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Registers of core_clk by the buffer that drives their clock pin
+proc leaf_groups {} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match DFF* $cell] && ![string match SDF* $cell]} {
+      continue
+    }
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      dict lappend groups [$driver getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $groups
+}
+
+proc leaf_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc leaf_spread {groups} {
+  set all [join [dict values $groups]]
+  set sorted [lsort -real $all]
+  return [format "registers %d, min %.1f, mean %.1f, max %.1f ps" [llength $all] [lindex $sorted 0] [leaf_mean $all] [lindex $sorted end]]
+}
+
+set groups [leaf_groups]
+if {[dict size $groups] == 0} {
+  error "leaf_balance: no clock leaf buffer found"
+}
+puts "leaf_balance: before, [leaf_spread $groups]"
+set stages 0
+# Each round measures again, since a stage's delay and a new wire's are
+# only estimated
+for {set round 1} {$round <= 3} {incr round} {
+  set mean [leaf_mean [join [dict values $groups]]]
+  set candidates [clock_candidates core_clk]
+  set delayed 0
+  set moved 0
+  dict for {name arrivals} $groups {
+    set buffer [$block findInst $name]
+    set offset [expr {[leaf_mean $arrivals] - $mean}]
+    set input [[$buffer findITerm A] getNet]
+    if {$offset < -$leaf_window} {
+      # A chain of BUFx4 stages, each about 20 ps at SS
+      set count [expr {max(1, round(-$offset / 20.0))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set stage [odb::dbInst_create $block $leaf_master "leaf_balance_$stages"]
+        $stage setLocation {*}[$buffer getLocation]
+        $stage setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "leaf_balance_${stages}_clk"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        [$stage findITerm A] connect $input
+        [$stage findITerm Y] connect $net
+        set input $net
+        incr stages
+      }
+      incr delayed
+    } elseif {$offset > $leaf_window && [clock_free_net $input]} {
+      # Feed the buffer from the ungated net that brings its input nearest
+      # the arrival it needs, by the wire estimate of clock_ranked
+      set pin [clock_pin $name A]
+      set target [expr {[get_property $pin arrival_max_rise] - $offset}]
+      lassign [[$buffer findITerm A] getAvgXY] ok x y
+      # Only nets that fire earlier than the buffer's input can be upstream of
+      # it, so none of them closes a loop
+      set current [get_property $pin arrival_max_rise]
+      set earlier [lmap candidate $candidates {expr {[lindex $candidate 3] < $current - 5.0 ? $candidate : [continue]}}]
+      if {[llength $earlier] == 0} {
+        continue
+      }
+      set best [lindex [clock_ranked $earlier $x $y [expr {$target + 30.0}]] 0]
+      if {[lindex $best 0] ne $input} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $best 0]
+        incr moved
+      }
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  set groups [leaf_groups]
+  puts "leaf_balance: round $round, $delayed leaves delayed, $moved moved up the tree, $stages stages in all, [leaf_spread $groups]"
+  if {$delayed + $moved == 0} {
+    break
+  }
+}
