@@ -34,9 +34,46 @@ set_io_pin_constraint -region bottom:[expr {$die_right - 63}]-[expr {$die_right 
 # Put the register port, interrupt, cfg_clk, cfg_rst_n and test pins on the
 # north edge west of the keep-out, above the north-east slice
 set north [ports_matching {reg_* irq cfg_clk cfg_rst_n scan_* test_mode}]
-set_io_pin_constraint -region top:[expr {$die_right - 190}]-[expr {$die_right - 62}] -pin_names $north
+set north_left [expr {$die_right - 190}]
+set north_right [expr {$die_right - 62}]
+set_io_pin_constraint -region top:$north_left-$north_right -pin_names $north
 
-# Keep each wide bus in bit order
-foreach bus {lk_req_group lk_rsp_links reach_mask link_up reg_addr reg_wdata reg_rdata} {
+# Keep the north pins off the M7 supply straps
+# A pin over the slice can leave only downward on M7. Under a strap, or in a
+# routing cell that the strap fills, its wire has no track there and no way
+# round, so every routing cell down its column overflows. A strap ends up to
+# a row short of the core's edge, so each that comes within 3 um counts. The margin of
+# 0.6 um clears the routing cells that each strap touches.
+set strap_margin 0.6
+set excluded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box yMax] < [$core yMax] - [to_dbu 3]} {
+        continue
+      }
+      set left [expr {[to_microns [$box xMin]] - $strap_margin}]
+      set right [expr {[to_microns [$box xMax]] + $strap_margin}]
+      if {$right > $north_left && $left < $north_right} {
+        lappend excluded [format "top:%.3f-%.3f" $left $right]
+      }
+    }
+  }
+}
+if {[llength $excluded] == 0} {
+  error "pins: no M7 supply strap found under the north pin region"
+}
+puts "pins: [llength $excluded] M7 straps kept clear of the north pins"
+foreach range $excluded {
+  append ::env(PLACE_PINS_ARGS) " -exclude $range"
+}
+
+# Keep each wide bus of the west and south edges in bit order. The register
+# port's buses on the north edge stay unordered: between two straps there is
+# room for about 20 pins, fewer than a bus holds.
+foreach bus {lk_req_group lk_rsp_links reach_mask link_up} {
   set_io_pin_constraint -group -order -pin_names [lsort -dictionary [ports_matching [list "$bus\\\[*"]]]
 }
