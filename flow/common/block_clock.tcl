@@ -2,7 +2,8 @@
 
 # Clock each slice so that its registers meet the top's
 # The slices were taken off the tree before it was built. Each slice clock pin
-# gets a BUFx12f of its own beside it, fed from the clock root. Where the
+# gets a BUFx12f of its own beside it, fed from a branch buffer at the clock
+# root. Where the
 # slices' registers (pin arrival plus the slice's mean insertion delay,
 # SLICE_CLOCK_INSERTION in ps at SS, from its timing views) would fire after
 # the top's, a delay chain at the root of the top's tree, common to all its
@@ -27,7 +28,27 @@ proc block_clock_pin_mean {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Buffer each slice clock pin beside the slice, from the root
+# Give the slices a branch of their own, at the middle of their clock pins
+# Four long wires on the root net itself slowed every register of the top by
+# about 150 ps at SS.
+set driver [lindex [lmap term [$root getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+set sum_x 0
+set sum_y 0
+foreach entry $::block_clock_pins {
+  lassign [[[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] getAvgXY] ok x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set count [llength $::block_clock_pins]
+set branch [odb::dbInst_create $block $master "block_clock_branch"]
+$branch setLocation {*}[clear_of_macros $block [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+$branch setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block "block_clock_branch_clk"]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $root
+[$branch findITerm Y] connect $branch_net
+
+# Buffer each slice clock pin beside the slice, from the branch
 set leaf_buffers {}
 foreach entry $::block_clock_pins {
   lassign $entry name pin
@@ -40,7 +61,7 @@ foreach entry $::block_clock_pins {
   $leaf setSigType CLOCK
   [$buffer findITerm Y] connect $leaf
   $term connect $leaf
-  [$buffer findITerm A] connect $root
+  [$buffer findITerm A] connect $branch_net
   lappend leaf_buffers $buffer
 }
 global_connect
@@ -52,14 +73,13 @@ set pin_mean [block_clock_pin_mean $::block_clock_pins]
 set lag [expr {$pin_mean + $insertion - $top_mean}]
 puts [format "block_clock: top registers %.1f ps, slice pins %.1f ps, slice insertion %.1f ps, lag %.1f ps" \
   $top_mean $pin_mean $insertion $lag]
-set driver [lindex [lmap term [$root getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
 lassign [$driver getLocation] chain_x chain_y
 set stages 0
 for {set round 0} {$round < 3 && $lag > 15.0} {incr round} {
   set count [expr {max(1, round($lag / 30.0))}]
   for {set index 0} {$index < $count} {incr index} {
     set loads [lmap term [$root getITerms] {
-      expr {[$term isInputSignal] && [$term getInst] ni $leaf_buffers ? $term : [continue]}
+      expr {[$term isInputSignal] && [$term getInst] ne $branch ? $term : [continue]}
     }]
     set stage [odb::dbInst_create $block $master "block_clock_delay_$stages"]
     $stage setLocation $chain_x $chain_y

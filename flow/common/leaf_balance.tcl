@@ -7,10 +7,11 @@
 # port or an early register. Each clock leaf buffer whose registers fire far
 # from the mean is moved: an early one gets a short chain in front of it, and
 # a late ungated one is fed from an earlier net of the ungated tree. A leaf
-# under a clock gate only ever gets a chain, so that it keeps its gate.
+# under a clock gate only ever gets a chain, so that it keeps its gate, and an
+# early gate is delayed as a whole first.
 set block [ord::get_db_block]
 set leaf_window 25.0
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 # Registers of core_clk by the buffer that drives their clock pin
 proc leaf_groups {} {
@@ -37,6 +38,50 @@ proc leaf_groups {} {
   return $groups
 }
 
+# Clock arrivals of the registers below a clock net, through buffers
+proc gate_sink_arrivals {net depth} {
+  set arrivals {}
+  if {$depth > 12} {
+    return $arrivals
+  }
+  if {$net eq "NULL"} {
+    return $arrivals
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {([string match DFF* $master] || [string match SDF* $master]) && [[$term getMTerm] getName] eq "CLK"} {
+      lappend arrivals [get_property [clock_pin [$inst getName] CLK] arrival_max_rise]
+    } elseif {[string match BUF* $master] && [$inst findITerm Y] ne "NULL"} {
+      lappend arrivals {*}[gate_sink_arrivals [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $arrivals
+}
+
+# Put a chain of BUFx4 stages, each about 20 ps at SS, in front of a pin
+proc leaf_chain {term count} {
+  set block [ord::get_db_block]
+  set inst [$term getInst]
+  set input [$term getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set stage [odb::dbInst_create $block $::leaf_master "leaf_balance_$::leaf_stages"]
+    $stage setLocation {*}[$inst getLocation]
+    $stage setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "leaf_balance_${::leaf_stages}_clk"]
+    $net setSigType CLOCK
+    $term disconnect
+    $term connect $net
+    [$stage findITerm A] connect $input
+    [$stage findITerm Y] connect $net
+    set input $net
+    incr ::leaf_stages
+  }
+}
+
 proc leaf_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -52,7 +97,7 @@ if {[dict size $groups] == 0} {
   error "leaf_balance: no clock leaf buffer found"
 }
 puts "leaf_balance: before, [leaf_spread $groups]"
-set stages 0
+set ::leaf_stages 0
 # Each round measures again, since a stage's delay and a new wire's are
 # only estimated
 for {set round 1} {$round <= 3} {incr round} {
@@ -60,26 +105,39 @@ for {set round 1} {$round <= 3} {incr round} {
   set candidates [clock_candidates core_clk]
   set delayed 0
   set moved 0
+  # An early clock gate is delayed as a whole, in front of its clock pin:
+  # that also gives its enable, which the gate checks against that pin,
+  # the time that a chain below the gate would take from it
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+      continue
+    }
+    set arrivals [gate_sink_arrivals [$gclk getNet] 0]
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set offset [expr {[leaf_mean $arrivals] - $mean}]
+    if {$offset < -$leaf_window} {
+      leaf_chain [$inst findITerm CLK] [expr {max(1, round(-$offset / 20.0))}]
+      incr gates
+    }
+  }
+  if {$gates > 0} {
+    global_connect
+    estimate_parasitics -placement
+    set groups [leaf_groups]
+  }
   dict for {name arrivals} $groups {
     set buffer [$block findInst $name]
     set offset [expr {[leaf_mean $arrivals] - $mean}]
     set input [[$buffer findITerm A] getNet]
     if {$offset < -$leaf_window} {
-      # A chain of BUFx4 stages, each about 20 ps at SS
-      set count [expr {max(1, round(-$offset / 20.0))}]
-      for {set index 0} {$index < $count} {incr index} {
-        set stage [odb::dbInst_create $block $leaf_master "leaf_balance_$stages"]
-        $stage setLocation {*}[$buffer getLocation]
-        $stage setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "leaf_balance_${stages}_clk"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $net
-        [$stage findITerm A] connect $input
-        [$stage findITerm Y] connect $net
-        set input $net
-        incr stages
-      }
+      leaf_chain [$buffer findITerm A] [expr {max(1, round(-$offset / 20.0))}]
       incr delayed
     } elseif {$offset > $leaf_window && [clock_free_net $input]} {
       # Feed the buffer from the ungated net that brings its input nearest
@@ -105,8 +163,8 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
   estimate_parasitics -placement
   set groups [leaf_groups]
-  puts "leaf_balance: round $round, $delayed leaves delayed, $moved moved up the tree, $stages stages in all, [leaf_spread $groups]"
-  if {$delayed + $moved == 0} {
+  puts "leaf_balance: round $round, $gates gates and $delayed leaves delayed, $moved leaves moved up the tree, $::leaf_stages stages in all, [leaf_spread $groups]"
+  if {$gates + $delayed + $moved == 0} {
     break
   }
 }
