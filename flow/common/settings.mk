@@ -38,3 +38,4 @@ export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export FASTROUTE_TCL = $(MTR_FLOW)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/common/grt_layers.tcl
