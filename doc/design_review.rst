@@ -163,3 +163,30 @@ misses of the layout and timing checks are in ``signoff/pending``.
      - The front end leaves reset idle once ``reg_req`` has been low during
        the reset.
      - ``test=reset_cfg``, ``test=reset_both``
+   * - F-4
+     - high
+     - The top's flow hung the slices' clock pins on the built tree by
+       arrival alone, and a net of the ``cfg_clk`` tree came nearest: the
+       slices' registers were timed against ``cfg_clk``, and the paths from
+       ``scan_en`` into them took the register port's 889 ps crossing bound
+       (-823.6 ps after the tree, top clock-tree run of this pass).
+     - The flow picks tree nets of ``core_clk`` only
+       (``flow/common/clock_hang.tcl``), and a slice that would fire early
+       gets a short delay chain in front of its clock buffer instead of a
+       place lower on the tree (``flow/common/block_clock.tcl``).
+     - Top clock-tree run: ``block_clock`` lines of ``4_1_cts.log`` and
+       ``make clock-report-top``
+   * - F-5
+     - high
+     - With ``test_mode`` held at 0 by case analysis, placement repair skipped
+       its net: the top's ``test_mode`` net (about 245 fF) stayed on the
+       port's driver with 5.6 ns of slew at SS, which also reached the ready
+       outputs through the core reset's bypass gate (-53.6 ps placed at the
+       top), and the slice's with 266 ps.
+     - The slice's flow leaves ``test_mode`` free with the multicycle of
+       ``scan_en``; the top's flow lifts the case analysis for its placement
+       repair alone (``flow/mtr_top/pre_resize.tcl``), because free it would
+       time the reset's test bypass. The multicycle's assumption is checked
+       by the testbench (``doc/plan.rst``, Test).
+     - Top placement run of this pass (worst setup slack at SS), all nine
+       testbench runs and ``+bad_test_controls``

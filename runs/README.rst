@@ -142,5 +142,60 @@ not give.
      - -
      - 3,194 with 527 hold buffers (clock-tree database)
      - ``slice_route.rst``
+   * - slice-route-3
+     - ``mtr_slice``
+     - 7d2a35e (pair-first read muxes)
+     - global route, stopped after 10 iterations
+     - -
+     - -
+     - -
+     - 2,550 after 10 iterations (over B0)
+     - -
+     - -
+     - ``slice_route.rst``
+   * - slice-route-4
+     - ``mtr_slice``
+     - 22a378f, soft blockages over the full pair channels, 15%
+     - global route, stopped after 15 iterations
+     - +0.1 (CTS)
+     - 0
+     - +5.1 (566 hold buffers)
+     - 1,862 after 15 iterations (member column corner)
+     - -
+     - -
+     - ``slice_route.rst``
+   * - slice-route-5
+     - ``mtr_slice``
+     - 22a378f, blockages above the read pins, 5%
+     - global route failed (GRT-0116)
+     - +48.0 placed, +0.3 (CTS)
+     - 0
+     - +5.0 (400 hold buffers)
+     - 79 after 90 iterations
+     - -
+     - -
+     - ``slice_route.rst``
+   * - top-place-5
+     - ``mtr_top``
+     - 22a378f, slices by clock-tree views (estimate)
+     - detailed placement
+     - -24.0
+     - -44.6
+     - -
+     - -
+     - -
+     - 2,357 (check-targets-top: channels and keep-out empty)
+     - ``top_cts.rst``
+   * - top-cts-4
+     - ``mtr_top``
+     - 22a378f with clock branch and leaf balancing (no gate delay)
+     - clock tree
+     - -92.7 (ICG enable)
+     - -1,201
+     - +5.0 (2,354 hold buffers, 761 endpoints)
+     - -
+     - -
+     - -
+     - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.

@@ -125,3 +125,25 @@ empty. The read buses of the two east SRAMs therefore cross the member
 column to reach their logic, which is where global routing overflows.
 
 .. image:: slice_cts.png
+
+Third pass: the sweep vector's clock gate
+-----------------------------------------
+
+After the slice's tree of slice-route-3 (commit 7d2a35e), setup repair ended
+at -52.8 ps, worst on a clock-gating check. With placement parasitics::
+
+   Startpoint: u_sweep.entry_refold[0]$_SDFFE_PN0P_
+   Endpoint: u_sweep.u_vector_gate.u_icg
+             (rising clock gating-check end-point clocked by core_clk)
+                         447.7  447.7   clock network delay (propagated)
+                                974.4   data arrival time
+                          95.4  984.4   clock network delay (propagated)
+                                -75.5   slack (VIOLATED)
+
+The gate sits near the root, 350 ps ahead of the registers that compute its
+enable through ``busy_next``. The RTL (commit 22a378f) now runs the gate
+while the sweep is busy, from registers only, and holds the vector's
+registers until the sweep's last cycle, which gives the same values cycle by
+cycle. The next tree (slice-route-4) ended setup repair at +0.1 ps and hold
+at +5.1 ps with 566 hold buffers, and slice-route-5 at +0.3 ps and +5.0 ps
+with 400.

@@ -89,3 +89,95 @@ requires a route without overflow and stops at global routing until the
 placement gives one. Spreading the consumers of the east SRAMs' read buses,
 which the placer gathers west of the member column (``slice_cts.png``), or
 giving the read buses a channel of their own, is the next step.
+
+Third global route, 170 x 115 um
+--------------------------------
+
+Binned in 10 um squares, the 1,051 overflow of a three-iteration probe on the
+clock-tree database of the second route lay over B0 (x 30 to 60 um, the full
+height of the macro row) and at the south-west corner of the member column
+(x 90 to 110 um). Over an SRAM only M6 runs horizontally. The nets there:
+
+* ``u_link_a1.rdata`` crossing to the west. The response mux chose the SRAM
+  by ``data_ram``, and its first level, by index bit 0, paired A0 with A1 and
+  B0 with B1, so each first-level mux took one west and one east bus.
+* The placer's logic in the west pair channel: 2,939 cells (307 um2),
+  among them 103 flops of the version array's odd half and 85 of the west
+  slot's write data, whose nets run to the centre channel over B0.
+
+Three changes followed, judged at global route:
+
+1. RTL (``mtr_slice_lookup``): the response and read-back muxes choose the
+   bank within each parity pair first, then the pair, so that each pair's
+   two read buses meet in its own pin channel and one bus a pair crosses the
+   row. The read-back word is chosen inside the pair too (32 bits cross, not
+   128).
+2. Soft placement blockages over the pair channels (``flow/mtr_slice/macros.tcl``).
+3. A lower global-route layer adjustment (``flow/common/fastroute.tcl``).
+
+With the RTL change and blockages over the full height of both channels, the
+full route gave 2,644, 1,663 and 1,862 overflow after 5, 10 and 15
+congestion iterations and was stopped: B0 was clear, and the overflow sat at
+the member column's south-west corner, where the east pair's logic, now in
+the south strip, meets the centre channel. Probes of five congestion
+iterations with ``-allow_congestion``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement (soft blockages)
+     - Layer adjustment
+     - Overflow
+     - Placed WNS (ps)
+   * - both channels, full height (clock-tree database)
+     - 15% (full route)
+     - 2,644
+     - -5.8
+   * - same
+     - 10%
+     - 629
+     -
+   * - same
+     - 5%
+     - 379
+     -
+   * - both channels, full height (placed database)
+     - 5%
+     - 441
+     - -5.8
+   * - west channel only
+     - 5%
+     - 881
+     - -31.7
+   * - both channels above the read data pins
+     - 10%
+     - 302
+     - +14.4
+   * - same
+     - 5%
+     - 73
+     - +14.4
+
+The flow took the blockages above the read data pins, which keep the pair
+read muxes beside their pins, and the 5% adjustment.
+
+That placement (slice-route-5, commit 22a378f, +48.0 ps placed; after the tree
++0.3 ps setup and +5.0 ps hold with 400 hold buffers) still ended the full
+route with overflow::
+
+   [INFO GRT-0096] Final congestion report:
+   Total          2146760        849245           39.56%             4 /  7 / 79
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+after 90 congestion iterations, at 5% adjustment. A probe of five iterations
+at 0% on the same clock-tree database ended with 22, so the route now gets
+the layers' full capacity (``flow/common/grt_layers.tcl``, a
+``PRE_GLOBAL_ROUTE_TCL``), while the floorplan's 5% stays with the placer's
+estimate. slice-route-6 (commit b95bfd4, the same placement and tree, rebuilt
+from synthesis) then routed globally with no overflow, 32.8% of M2 to M6 in
+use::
+
+   Total          2374702        777862           32.76%             0 /  0 /  0
+
+The repair after the route left setup at +0.4 ps and hold at +5.0 ps (28 more
+hold buffers).

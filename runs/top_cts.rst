@@ -72,3 +72,65 @@ clock-gated branches and the register tree need balancing without long delay
 chains in their divergent parts, and the input registers of ``link_up`` and
 ``reach_*`` need to sit near the mean arrival that their port budgets count
 from.
+
+Third pass
+----------
+
+All top runs of this pass use slice views written from a slice clock-tree
+database, so their figures are *estimates*.
+
+Placement (top-place-5). With ``test_mode`` held by case analysis, placement
+repair had skipped its net (245 fF on the port's driver, 5.6 ns of slew at
+SS), and that slew reached the ready outputs through the core reset's bypass
+gate: this, not the gating itself, made the -53.6 ps of top-place-3. The
+flow now lifts the case analysis for placement repair only
+(``flow/mtr_top/pre_resize.tcl``). A placement with ``test_mode`` left free,
+tried first, reported +45.9 ps in the flow's placement report, but a timing
+run on the same database with its constraints timed the reset's test bypass
+from ``core_rst_n`` into ``lk_req_ready[3]`` at -165.3 ps, so that was not
+kept. top-place-5 placed at -24.0 ps (TNS
+-44.6 ps), all on ``lk_req_ready``. The two plain channels are placement
+blockages with their rows split, and ``make check-targets-top`` on the placed
+database found no cell in them or in the keep-out. The north pins are kept
+0.6 um clear of every M7 strap, since a pin under a strap had no track down
+its column: the 9,686 overflow of top-cts-2 lay along those columns.
+
+Clock tree. The first tree of this pass hung the slice clock buffers, which
+were early, on the nets nearest in arrival, and a ``cfg_clk`` net won: the
+slices were timed against ``cfg_clk``, and ``scan_en`` into them took the
+register port's 889 ps crossing bound (-823.6 ps). Tree nets are now taken
+from ``core_clk`` only, and an early slice gets a chain in front of its
+buffer. The four slice clock buffers on the root net slowed every top
+register by about 150 ps, so they now hang on one branch buffer at the middle
+of their pins.
+
+The tree builder spread the top's registers over 548 to 793 ps at SS on the
+placed database (a probe of the builder alone): the ungated ``u_select``
+registers alone spread from 548 to 793 ps, the ingress registers sat at
+573-590 ps. ``flow/common/leaf_balance.tcl`` moves each clock leaf whose
+registers fire more than 25 ps from the mean: early gates get a chain in
+front of their clock pin, early leaves one in front of their buffer, and late
+ungated leaves an earlier tree net. Three rounds on the placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registers at SS (ps): min / mean / max
+     - BUFx4 stages
+   * - builder alone
+     - 547.7 / 662.4 / 792.8
+     - 0
+   * - round 1 (6 gates, 30 leaves delayed, 15 moved)
+     - 591.0 / 682.5 / 774.2
+     - 137
+   * - round 3
+     - 653.3 / 690.7 / 749.6
+     - 227
+
+top-cts-4, with the branch and the leaf balancing but not yet the gate
+delay, needed 2,354 hold buffers (761 endpoints, hold +5.0 ps), against a
+repair that had run out of buffers at 4,467 (RSZ-0060) before. Its setup
+ended at -92.7 ps on ``u_reach_intake.u_mask_gate.u_icg/ENA``: the gate's
+clock pin at 327 ps against ``reach_valid`` budgeted from the 648.6 ps mean,
+which the gate delay now addresses.
