@@ -134,3 +134,38 @@ repair that had run out of buffers at 4,467 (RSZ-0060) before. Its setup
 ended at -92.7 ps on ``u_reach_intake.u_mask_gate.u_icg/ENA``: the gate's
 clock pin at 327 ps against ``reach_valid`` budgeted from the 648.6 ps mean,
 which the gate delay now addresses.
+
+Global route of this pass
+-------------------------
+
+top-route-3 (commit b95bfd4 with the port buffers below their pins,
+``flow/mtr_top/pre_detail_place.tcl``; slices by views from the clock-tree
+database of slice-route-6, an *estimate*). Placed at -26.6 ps. After the tree
+the leaves spread over 559 to 668 ps at SS (160 stages), the slices met the
+top's registers within 5.3 ps, and hold repair added 2,899 buffers and left
+-5.7 ps (``u_select.link_q[123]``); setup repair left -209.2 ps on
+``scan_out[0]``, a shift path that the flow times at 889 ps. The global route
+failed::
+
+   M2             1586000        217251           13.70%             2 /  0 / 3340
+   M3             1818067        175025            9.63%             0 /  3 / 1390
+   M4             1438889        104124            7.24%             2 /  0 / 741
+   M5             1312874         41684            3.18%             0 /  2 / 143
+   M6              982018         21467            2.19%             1 /  0 / 455
+   M7              887823          3464            0.39%             0 /  1 / 10
+   Total          8025671        563015            7.02%             5 /  6 / 6079
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Moving the 101 port buffers of the north pins from the gap beside the
+keep-out to the spine straight below their pins did not clear it: the
+overflow still lies over the top 50 um of the north-east slice, on the
+register port's nets (``irq``, ``reg_rdata``, ``reg_wdata``, ``reg_addr``,
+``reg_ack``, ``cfg_clk``), whose pins and buffers now share one column each.
+Per layer it sits on M2 to M6, inside the slice's blockage, and the router's
+congestion map gives zero vertical capacity in columns between the M7 straps
+too (``irq`` at x = 280.3 um). Two probes of two congestion iterations on the
+same database left the overflow where it was: without the slice master's M6
+obstruction (20,433 either way), and without any M7 strap (M7 resources
+887,823 to 1,070,542, overflow 20,432). So the router does not take M7 over
+the slice for these nets, and the reason is not yet found. The top has no
+routed database in this pass.

@@ -147,8 +147,12 @@ for {set round 1} {$round <= 3} {incr round} {
       lassign [[$buffer findITerm A] getAvgXY] ok x y
       # Only nets that fire earlier than the buffer's input can be upstream of
       # it, so none of them closes a loop
+      # A net more than 40 um away would slow the buffer's input past the
+      # clock transition limit
       set current [get_property $pin arrival_max_rise]
-      set earlier [lmap candidate $candidates {expr {[lindex $candidate 3] < $current - 5.0 ? $candidate : [continue]}}]
+      set reach [to_dbu 40.0]
+      set earlier [lmap candidate $candidates {expr {[lindex $candidate 3] < $current - 5.0
+        && abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y) <= $reach ? $candidate : [continue]}}]
       if {[llength $earlier] == 0} {
         continue
       }

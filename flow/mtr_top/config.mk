@@ -44,6 +44,7 @@ export PDN_TCL = $(MTR_FLOW)/mtr_top/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_top/io_placement.tcl
 export PRE_RESIZE_TCL = $(MTR_FLOW)/mtr_top/pre_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(MTR_FLOW)/mtr_top/pre_detail_place.tcl
 # North and south pins on M7: the register port pins sit above the north-east
 # slice, whose abstract blocks M1 to M6, and their wires run down over it.
 export IO_PLACER_V = M7
