@@ -1,8 +1,14 @@
 # Global routing layers for the route itself
 
 # The floorplan's 5% adjustment (fastroute.tcl) stays with the placer's
-# routability estimate. The router gets the full capacity: at 5% the slice's
-# route ended 90 congestion iterations with 79 overflow (39.6% of M2 to M6 in
-# use), and a probe of five iterations at 0% on the same database ended with
-# 22 (runs/slice_route.rst).
+# routability estimate. At 5% the slice's route ended 90 congestion
+# iterations with 79 overflow. With the full capacity of every layer it
+# routed without overflow, but detailed routing did not converge: 121,916 to
+# 133,830 violations in its first three iterations, most of them shorts and
+# end-of-line keep-outs on M2 to M4. The route now keeps 30% of M2 and 20%
+# of M3 free for pin access and gives M4 to M6 their full capacity; a probe
+# of five congestion iterations ended with 370 overflow, and M2 demand fell
+# from 194,052 to 145,189 (runs/slice_route.rst).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
