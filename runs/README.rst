@@ -199,3 +199,7 @@ not give.
      - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
+``signoff.csv`` is generated: ``signoff run ... --record`` writes each
+level's main figures there, and later runs compare with it.
+``signoff_slice.rst`` and ``signoff_top.rst`` record the first full
+``signoff`` run of each level.

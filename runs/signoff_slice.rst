@@ -1,0 +1,62 @@
+Slice sign-off, first full run
+==============================
+
+``signoff run signoff/mtr_slice.toml --record`` (signoff 1.6d, no
+``--only``) on the RTL of commit 22a378f and the constraints of commit
+c0cf38a, with the slice's synthesized netlist of run slice-route-6. The slice
+had no routed database (its detailed route did not converge,
+``slice_route.rst``), so every check that reads ``6_final.odb`` or
+``6_final.gds`` could not run. Verdict lines::
+
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   frozen       the configuration freezes nothing
+   N/A   goals        no [[goal]] has a bound
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   record       7 figures were written to runs/signoff.csv, not compared
+   PASS  bench        12 of 12 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  design       14 of 14 items passed, 13 s
+   FAIL  gatesim      0 of 10 items passed, 140 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 262 s
+   PASS  size         2 of 2 items passed, 12 s
+   ERROR antenna      0 of 1 items passed, 0 s
+   ERROR clocks       0 of 1 items passed, 0 s
+   ERROR constrained  0 of 1 items passed, 0 s
+   ERROR corners      5 of 6 items passed, 0 s
+   ERROR crossings    0 of 1 items passed, 0 s
+   ERROR drc          0 of 1 items passed, 0 s
+   ERROR electrical   0 of 1 items passed, 0 s
+   ERROR equiv        0 of 1 items passed, 12 s
+   ERROR exceptions   0 of 1 items passed, 0 s
+   ERROR grid         0 of 1 items passed, 0 s
+   ERROR ir           0 of 1 items passed, 0 s
+   ERROR lvs          0 of 1 items passed, 0 s
+   ERROR macros       0 of 1 items passed, 0 s
+   ERROR parasitics   0 of 1 items passed, 0 s
+   ERROR placement    0 of 1 items passed, 0 s
+   ERROR power        0 of 1 items passed, 0 s
+   ERROR routing      0 of 1 items passed, 0 s
+   ERROR rtl          0 of 1 items passed, 0 s
+   ERROR sdc          0 of 1 items passed, 0 s
+   ERROR slack        0 of 1 items passed, 0 s
+   ERROR structure    0 of 1 items passed, 0 s
+
+``gatesim`` (the top's bench with this slice's synthesized netlist in each
+slice, each run from four starting states) failed all ten items. The errors
+of ``test=workload``::
+
+   ERROR workload cycle 1: port 3 response without an accepted request      (seed 1)
+   ERROR workload cycle 1: lk_req_ready 1111 while core_rst_n is low        (all ones)
+   ERROR workload cycle 10: reg_ack 1 during cfg_rst_n                      (seed 3)
+   ERROR workload cycle 2823: dest_lost 0, expected 1 (destinations lost 6ebbbd5989da21d3)
+
+The outputs that the bench requires quiet during a reset follow the starting
+state until the first clock edge of the reset (the slice resets
+synchronously, and the reset synchronizers' flops take their reset at that
+edge in the gate models), and ``dest_lost``, from the top's own logic,
+depends on the starting state. These call for RTL
+changes: the outputs concerned gated by the reset pins themselves, and the
+register behind ``dest_lost`` found and cleared by the reset. The
+``record`` check wrote the run's figures to ``runs/signoff.csv``.
