@@ -197,6 +197,28 @@ not give.
      - -
      - -
      - ``top_cts.rst``
+   * - slice-route-6
+     - ``mtr_slice``
+     - b95bfd4 (route at full capacity)
+     - detailed route, stopped after 3 iterations
+     - +0.4 (global route)
+     - 0
+     - +5.0 (428 hold buffers)
+     - 0 (32.8% of M2 to M6 in use)
+     - 133,830 after iteration 2
+     - 3,245 (26,115 instances, clock-tree database)
+     - ``slice_route.rst``
+   * - top-route-3
+     - ``mtr_top``
+     - 57cdda7 with port buffers below the north pins, slices by clock-tree views
+     - global route failed (GRT-0116)
+     - -26.6 placed, -209.2 (CTS, ``scan_out[0]``)
+     - -26.6 placed
+     - -5.7 (2,899 hold buffers, 7.91%)
+     - 6,079 after 90 iterations
+     - -
+     - 2,694 (18,966 instances, clock-tree database)
+     - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each

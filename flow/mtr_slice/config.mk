@@ -38,5 +38,8 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 
 # Routing
+# More congestion iterations than the stock 30: the slice's route was still
+# clearing its last overflow when the stock count ended.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
