@@ -181,3 +181,43 @@ use::
 
 The repair after the route left setup at +0.4 ps and hold at +5.0 ps (28 more
 hold buffers).
+
+Detailed route
+--------------
+
+Detailed routing of slice-route-6 did not converge::
+
+   iteration 0    121,916 violations
+   iteration 1    128,683
+   iteration 2    133,830    (shorts and end-of-line keep-outs, most on M2 to M4)
+
+and was stopped after 63 minutes. The global route at full capacity had put
+194,052 of demand on M2, whose tracks the cells' pins and the rails already
+crowd. Placement changes did not help the route in probes of five
+congestion iterations on placed databases (15% and 5% adjustment):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - 15%
+     - 5%
+     - Placed WNS (ps)
+   * - density 0.45 (the flow's)
+     - 2,184
+     - 73 (probe pd)
+     - +48.0
+   * - cells padded by 2 sites (1 in legalization)
+     - 3,596
+     - 460
+     - -20.9
+   * - density 0.40
+     - 1,834
+     - 153
+     - +57.2
+
+Keeping M2 and M3 partly free instead moves demand up: with 30% of M2 and
+20% of M3 kept free and M4 to M6 at full capacity, M2 demand fell to
+145,189, and the full route (slice-route-7) ended 30 congestion iterations
+with 34 overflow (741, 335, 157 and 46 after 5, 10, 15 and 20). The flow now
+keeps 20% and 10% and runs 60 congestion iterations (slice-route-8).

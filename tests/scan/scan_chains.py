@@ -253,7 +253,7 @@ class Level:
     def driver(self, net):
         found = self.drivers.get(net, [])
         if len(found) != 1:
-            return None, f"net {net} has {len(found)} drivers"
+            return (None, None), f"net {net} has {len(found)} drivers"
         return found[0], None
 
     def input_net(self, instance, pin):
