@@ -166,11 +166,12 @@ module mtr_slice_lookup (
   // Choose the bank within each parity pair first, then the pair. Each
   // pair's SRAMs face one pin channel, so its two read buses meet there and
   // one bus of each pair, not two, crosses the macro row to the response
-  // register.
-  always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
-      pair_links[parity] = data_ram[1] ? ram_rdata[2 + parity] : ram_rdata[parity];
-    end
+  // register. The read-back line is narrowed to its word inside each pair,
+  // for the same reason.
+  for (genvar parity = 0; parity < 2; parity++) begin : g_pair
+    assign pair_links[parity] = data_ram[1] ? ram_rdata[2 + parity] : ram_rdata[parity];
+    assign pair_line[parity]  = readback_data_ram[1] ? ram_rdata[2 + parity] : ram_rdata[parity];
+    assign pair_word[parity]  = pair_line[parity][32*readback_data_word +: 32];
   end
 
   always_ff @(posedge response_clk) begin
@@ -205,14 +206,6 @@ module mtr_slice_lookup (
     readback_read_word <= readback_word;
     readback_data_ram  <= readback_read_ram;
     readback_data_word <= readback_read_word;
-  end
-
-  // Narrow the read-back line to its word inside each pair, for the same reason
-  always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
-      pair_line[parity] = readback_data_ram[1] ? ram_rdata[2 + parity] : ram_rdata[parity];
-      pair_word[parity] = pair_line[parity][32*readback_data_word +: 32];
-    end
   end
 
   assign readback_data = pair_word[readback_data_ram[0]];

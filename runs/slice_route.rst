@@ -221,3 +221,18 @@ Keeping M2 and M3 partly free instead moves demand up: with 30% of M2 and
 145,189, and the full route (slice-route-7) ended 30 congestion iterations
 with 34 overflow (741, 335, 157 and 46 after 5, 10, 15 and 20). The flow now
 keeps 20% and 10% and runs 60 congestion iterations (slice-route-8).
+
+slice-route-8 (commit a57dcc3, 20% of M2 and 10% of M3 kept free,
+60 congestion iterations) routed globally with no overflow::
+
+   M2              354581        161468           45.54%             0 /  0 /  0
+   M3              469024        229463           48.92%             0 /  0 /  0
+   M4              435474        159542           36.64%             0 /  0 /  0
+   M5              483804        146105           30.20%             0 /  0 /  0
+   M6              449658        168949           37.57%             0 /  0 /  0
+
+(413, 175, 85 and 20 overflow after 5, 10, 15 and 20 iterations). The longer
+routes cost timing: the repair after the route started from 424 setup and
+353 hold endpoints and ended at -22.3 ps setup (``lk_rsp_links[114]``, TNS
+-63.9 ps) and -10.9 ps hold (``u_lookup.request_port[1]``) with 377 more
+buffers and 1,305 more hold buffers (RSZ-0064).
