@@ -219,6 +219,28 @@ not give.
      - -
      - 2,694 (18,966 instances, clock-tree database)
      - ``top_cts.rst``
+   * - slice-route-7
+     - ``mtr_slice``
+     - 76c6938, 30% of M2 and 20% of M3 kept free in the route
+     - global route failed (GRT-0116)
+     - -
+     - -
+     - -
+     - 34 after 30 iterations
+     - -
+     - -
+     - ``slice_route.rst``
+   * - slice-route-8
+     - ``mtr_slice``
+     - a57dcc3, 20% of M2 and 10% of M3 kept free, 60 iterations
+     - detailed route (see ``slice_route.rst``)
+     - -22.3 (global route)
+     - -63.9
+     - -10.9 (1,705 hold buffers in all)
+     - 0 (M2 45.5%, M3 48.9% in use)
+     - see ``slice_route.rst``
+     - -
+     - ``slice_route.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each
