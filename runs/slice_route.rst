@@ -236,3 +236,15 @@ routes cost timing: the repair after the route started from 424 setup and
 353 hold endpoints and ended at -22.3 ps setup (``lk_rsp_links[114]``, TNS
 -63.9 ps) and -10.9 ps hold (``u_lookup.request_port[1]``) with 377 more
 buffers and 1,305 more hold buffers (RSZ-0064).
+
+Its detailed route::
+
+   iteration 0     93,258 violations
+   iteration 1     94,690    (M2 shorts 9,354, against 18,154 in slice-route-6;
+                              end-of-line keep-outs 12,069 on M2, 9,594 on M3, 12,492 on M4)
+
+Keeping M2 partly free halved the shorts on M2, but the violations moved to
+M3 and M4 and the total does not fall. The detailed router is not near
+convergence at this wiring density; the open question is the density of
+the south strip and centre channel that the pair-channel blockages made,
+against the 21% average utilization.
