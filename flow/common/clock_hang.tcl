@@ -95,10 +95,9 @@ proc clock_hang {buffer pin candidates x y target} {
   return $best
 }
 
-# Mean clock arrival of the core_clk registers
-proc clock_register_mean {} {
-  set total 0.0
-  set count 0
+# Clock pins of the core_clk registers
+proc clock_register_pins {} {
+  set pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match DFF* $cell] && ![string match SDF* $cell]} {
@@ -107,6 +106,16 @@ proc clock_register_mean {} {
     if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
       continue
     }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Mean clock arrival of the core_clk registers
+proc clock_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [clock_register_pins] {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }

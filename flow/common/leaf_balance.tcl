@@ -16,14 +16,7 @@ set ::leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # Registers of core_clk by the buffer that drives their clock pin
 proc leaf_groups {} {
   set groups [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match DFF* $cell] && ![string match SDF* $cell]} {
-      continue
-    }
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
-      continue
-    }
+  foreach pin [clock_register_pins] {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set driver ""
     foreach term [$net getITerms] {
