@@ -233,12 +233,12 @@ not give.
    * - slice-route-8
      - ``mtr_slice``
      - a57dcc3, 20% of M2 and 10% of M3 kept free, 60 iterations
-     - detailed route (see ``slice_route.rst``)
+     - detailed route, stopped after 3 iterations
      - -22.3 (global route)
      - -63.9
      - -10.9 (1,705 hold buffers in all)
      - 0 (M2 45.5%, M3 48.9% in use)
-     - see ``slice_route.rst``
+     - 97,717 after iteration 2
      - -
      - ``slice_route.rst``
 

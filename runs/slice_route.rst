@@ -242,6 +242,7 @@ Its detailed route::
    iteration 0     93,258 violations
    iteration 1     94,690    (M2 shorts 9,354, against 18,154 in slice-route-6;
                               end-of-line keep-outs 12,069 on M2, 9,594 on M3, 12,492 on M4)
+   iteration 2     97,717    (stopped after 64 minutes)
 
 Keeping M2 partly free halved the shorts on M2, but the violations moved to
 M3 and M4 and the total does not fall. The detailed router is not near

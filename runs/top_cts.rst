@@ -167,5 +167,8 @@ too (``irq`` at x = 280.3 um). Two probes of two congestion iterations on the
 same database left the overflow where it was: without the slice master's M6
 obstruction (20,433 either way), and without any M7 strap (M7 resources
 887,823 to 1,070,542, overflow 20,432). So the router does not take M7 over
-the slice for these nets, and the reason is not yet found. The top has no
-routed database in this pass.
+the slice for these nets, and the reason is not yet found. A third probe with
+the north-east slice removed from the database still left 1,414 overflow on
+M7 (demand 3,147, 0.35% of its resources) after two iterations, so the slice
+is not the cause: the router finds little M7 capacity where these nets run,
+for a reason still open. The top has no routed database in this pass.
