@@ -365,8 +365,19 @@ module mtr_sweep (
     end
   end
 
+  // The assertions below hold once a reset has reached the sweep. From a
+  // random power-up state, reset_n may read high at the first edges, before
+  // the reset reaches this register through the top's synchronizer and the
+  // slice's reset register. This flag has no load outside the assertions, so
+  // synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
   // A lap never has more groups in flight than it has left
-  assert property (@(posedge clk) disable iff (!reset_n) {8'd0, sweep_inflight} <= lap_left);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) {8'd0, sweep_inflight} <= lap_left);
 
   // Hold busy until the lap is done and its writes have flipped
   assign slot_sweep_next[0] = slot_request[0] & ~(enter_slot[0] ? entry_refold[0] : slot_refold[0]);
@@ -551,7 +562,7 @@ module mtr_sweep (
   end
 
   // Credits keep the queue from overflowing
-  assert property (@(posedge clk) disable iff (!reset_n) !(enqueue & shifted_valid[2]));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(enqueue & shifted_valid[2]));
 
   // The head resets to zero so that the fold gives zero data for the clear
   mtr_clock_gate u_queue_gate (

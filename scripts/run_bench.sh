@@ -42,7 +42,7 @@ models="$out/fakeram_256x128.v $out/fakeram_256x64.v macros/fakeram7_128x64.sv $
 echo "run_bench: building with Verilator"
 start=$(date +%s)
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-ZERODLY -Wno-SPECIFYIGN -Irtl --top-module mtr_tb -Mdir "$out/obj" -o mtr_tb \
+  --x-initial unique --x-assign unique -Wno-ZERODLY -Wno-SPECIFYIGN -Irtl --top-module mtr_tb -Mdir "$out/obj" -o mtr_tb \
   $bench $rtl $models > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "run_bench: build failed"; exit 1; }
 echo "run_bench: built in $(( $(date +%s) - start )) s"
 
@@ -52,10 +52,19 @@ else
   mapfile -t runs < <(read_design plusargs)
 fi
 
+# Each run starts from zeros, from ones and from a random state, since
+# registers without a reset and the bench's own variables must not decide a
+# result (signoff help function, gatesim, does the same on netlists).
+starts=("zero:+verilator+rand+reset+0" "ones:+verilator+rand+reset+1" "random:+verilator+rand+reset+2 +verilator+seed+7")
+
 failed=0
 total=0
-for entry in "${runs[@]}"; do
-  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+count=0
+for base in "${runs[@]}"; do
+ for start in "${starts[@]}"; do
+  entry="$base ${start#*:}"
+  count=$((count + 1))
+  name="$(echo "$base" | sed 's/^+//; s/ +/,/g'),start=${start%%:*}"
   log="$out/$(echo "$name" | tr '=,' '__').log"
   begin=$(date +%s.%N)
   # shellcheck disable=SC2086
@@ -69,9 +78,10 @@ for entry in "${runs[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf 'run_bench: %-28s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
-  [ "$verdict" = PASS ] || grep -m 5 '^ERROR' "$log" || true
+  printf 'run_bench: %-44s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  [ "$verdict" = PASS ] || grep -m 5 '^ERROR\|%Error' "$log" || true
+ done
 done
 
-printf 'run_bench: %d runs, %d failed, %.1f s in all\n' "${#runs[@]}" "$failed" "$total"
+printf 'run_bench: %d runs, %d failed, %.1f s in all\n' "$count" "$failed" "$total"
 [ "$failed" -eq 0 ]

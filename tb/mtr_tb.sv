@@ -89,22 +89,33 @@ module mtr_tb;
     bus.scan_in = env.pin_scan_in;
   endfunction
 
+  // The pins hold both resets low from time 0, so the power-up reset has no
+  // falling edge: each synchronizer takes it at its clock's first rising edge
+  // and the registers behind it at the second (Interface, Resets). Each side
+  // is driven and judged from the falling edge after its clock's second
+  // rising edge, and never on a clock's first value at time 0.
+  int core_rises;
+  int cfg_rises;
+
+  always @(posedge bus.core_clk) if ($realtime > 0 && core_rises < 2) core_rises++;
+  always @(posedge bus.cfg_clk) if ($realtime > 0 && cfg_rises < 2) cfg_rises++;
+
   // Drive and check both sides once per cycle, and resets when they move
   always @(negedge bus.core_clk) begin
-    if (env != null) begin
+    if (env != null && core_rises >= 2) begin
       env.core_step();
       apply_pins();
     end
   end
 
   always @(negedge bus.cfg_clk) begin
-    if (env != null) begin
+    if (env != null && cfg_rises >= 2) begin
       env.cfg_step();
       apply_pins();
     end
   end
 
-  always @(posedge bus.cfg_clk) if (env != null) env.cfg_edge();
+  always @(posedge bus.cfg_clk) if (env != null && $realtime > 0) env.cfg_edge();
 
   always begin
     wait (env != null);

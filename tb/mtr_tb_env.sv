@@ -2383,6 +2383,8 @@ package mtr_tb_env_pkg;
       reg_timeout = int'($ceil(800.0 / cfg_period));
       reg_state = REG_IDLE;
       picks_known = 1'b1;
+      expected_lost_events = '0;
+      lost_may_flicker = 1'b0;
       settle_all();
     endfunction
 
