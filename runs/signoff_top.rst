@@ -59,3 +59,27 @@ the starting state for that cycle. The second is a status bit that depends
 on the starting state: some register on the path to ``dest_lost`` is not
 cleared by the core reset. Neither is diagnosed further in this pass. Both
 call for RTL changes, so the RTL is not frozen.
+
+gatesim after the bench fix
+---------------------------
+
+The diagnosis above was wrong: the RTL needed no change. The same failures
+came up on the RTL with Verilator's random initialization
+(``+verilator+rand+reset+2``), and all three causes were in the bench or in
+assertions:
+
+* The bench's monitors ran on each clock's first value at time 0 (a falling
+  edge from a random start of 1), before any rising edge had let the
+  synchronizers take the reset, which was low from time 0.
+* ``expected_lost_events``, a bench variable, was never cleared before the
+  first repair, so its random start value was expected as lost destinations.
+* The sweep's two assertions fired at the first edge, before the reset
+  reached the slice.
+
+Commit 1cfe0f5 judges each side from the falling edge after its clock's
+second rising edge, clears the variable, and lets the assertions wait until
+a reset has been seen. ``scripts/run_bench.sh`` now runs every entry from
+zeros, from ones and from a random state (27 runs, all pass).
+``signoff run ... --only bench,gatesim`` then passed 9 of 10 items: every run
+on the synthesized netlist, from all four starts. The final netlist's item
+cannot run until there is a ``6_final.odb``.
