@@ -15,11 +15,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-export DIE_AREA = 0 0 170 115.02
+# The strip south of the macro row carries every east-west wire below M6, so
+# the slice is 145 um tall for a 60 um strip. At the platform's 25% routing
+# adjustment, global routes after 20 congestion iterations ended with 45,628
+# overflow at 115 um, 2,787 at 130 um and 758 at 145 um (runs/slice_route.rst).
+export DIE_AREA = 0 0 170 144.99
 # The core stands one row in from the north and south edges and four sites
 # in from the others, so that the rails lie inside the die, reach the straps
 # and make no supply pins of their own.
-export CORE_AREA = 0.216 0.27 169.784 114.75
+export CORE_AREA = 0.216 0.27 169.784 144.72
 export POST_FLOORPLAN_TCL = $(MTR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08

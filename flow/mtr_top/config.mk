@@ -28,8 +28,8 @@ export SLICE_CLOCK_INSERTION = $(shell cat $(SLICE_VIEWS)/mtr_slice_insertion_ps
 # The core stands one row in from the north and south edges and four sites
 # in from the others, so that the rails lie inside the die, reach the straps
 # and make no supply pins of their own.
-export DIE_AREA = 0 0 430 286.74
-export CORE_AREA = 0.216 0.27 429.784 286.47
+export DIE_AREA = 0 0 430 346.68
+export CORE_AREA = 0.216 0.27 429.784 346.41
 export POST_FLOORPLAN_TCL = $(MTR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_top/macros.tcl
 # The macros are placed by script, and the macro placer only checks them
