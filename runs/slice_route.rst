@@ -249,3 +249,48 @@ M3 and M4 and the total does not fall. The detailed router is not near
 convergence at this wiring density; the open question is the density of
 the south strip and centre channel that the pair-channel blockages made,
 against the 21% average utilization.
+
+Where the detailed route fails
+------------------------------
+
+A probe ran the first two detailed-route iterations on the global route of
+slice-route-8 and wrote the markers (93,258 after iteration 0, 94,690 after
+iteration 1). Counted per 10 um square, they lie in the strip south of the
+macro row (y below 31 um), 1,000 to 3,500 a square, while the centre channel,
+whose cells are denser (50 to 56% against 27 to 59% in the strip), has 10 to
+100 a square. Nearly all are between signal nets. About a tenth sit where the
+M5 straps' stacked vias land on M3 and M4, at 2.16 um pitch.
+
+The strip is the only path below M6 between the pair channels and the
+centre channel, so its horizontal tracks carry most of the slice's long
+wires. The global route had shown no overflow only because the route-time
+adjustment had been lowered from the platform's 25% to 0 to 20%. At the
+platform's 25%, global routes of placements at three heights
+(``build/lead/var_grt.sh``, 20 congestion iterations, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Strip
+     - Overflow
+     - M2 / M3 in use
+     - Wirelength (um)
+   * - 170 x 115.02 um
+     - 30 um
+     - 45,628
+     - 60.7% / 75.8%
+     - 743,796
+   * - 170 x 129.87 um
+     - 45 um
+     - 2,787
+     - 41.2% / 48.3%
+     - 529,232
+   * - 170 x 144.99 um
+     - 60 um
+     - 758
+     - 39.2% / 48.0%
+     - 567,652
+
+The slice is now 170 x 144.99 um, and the route keeps the platform's 25% of
+every layer free (commit of this record). The top grows to 430 x 346.68 um.
