@@ -77,6 +77,12 @@ proc scan_free_output {port} {
   }
   set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
   if {[llength $loads] > 0} {
+    # Rename a net that keeps the port's name
+    # write_verilog writes it under the port's own name, which then has two
+    # drivers in the netlist (a slice chain's output and the chain's last flop).
+    if {[$net getName] eq [$port getName]} {
+      $net rename "[regsub {\[(\d+)\]$} [$port getName] {_\1}]_link"
+    }
     return
   }
   foreach term [$net getITerms] {
