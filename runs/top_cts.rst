@@ -172,3 +172,40 @@ the north-east slice removed from the database still left 1,414 overflow on
 M7 (demand 3,147, 0.35% of its resources) after two iterations, so the slice
 is not the cause: the router finds little M7 capacity where these nets run,
 for a reason still open. The top has no routed database in this pass.
+
+Why the router found no M7 over the slices
+------------------------------------------
+
+The global router blocks the top routing layer over any macro whose
+obstructions reach the layer just below it (``extendObstructions`` in
+OpenROAD's ``GlobalRouter.cpp``: "if it has obs on max_layer - 1, then the
+max_layer needs to be block"). The slice's abstract obstructs M1 to M6 and
+the top routed up to M7, so M7 was blocked over all four slices although the
+abstract leaves it free. Each register-port wire then crossed about 200
+routing cells with no vertical capacity between its north pin and its port
+buffer in the spine. The probe above that removed the north-east slice had
+not removed it (its log still shows six macros); removing it by master and
+position gave no overflow.
+
+The top now routes globally to M8 with M8's capacity closed
+(``flow/mtr_top/grt_layers.tcl``), and the layers return to M2 to M7 before
+the database is written (``flow/mtr_top/grt_restore.tcl``). Over the slices
+the router still keeps about half of M7's tracks, so M7 gets its full
+capacity at the top. Probes on the clock-tree database of top-route-3
+(30 congestion iterations, 25% on every other layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing layers
+     - Overflow
+   * - M2 to M7 (as before)
+     - 12,324
+   * - to a closed M8, M7 at 25%
+     - 430 (379 on M6)
+   * - to a closed M8, M7 at 0%
+     - 185, all at x = 250 to 290 um beside the north pins
+
+The remaining overflow is local crowding of up to five north pins in one
+0.57 um routing-cell column. Eight guides were still written on M8; whether
+the detailed router keeps off M8 is checked on the route.

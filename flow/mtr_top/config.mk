@@ -60,6 +60,12 @@ export LEAF_BALANCE = 1
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The global router blocks a macro's area on the top routing layer when the
+# macro obstructs the layer below it, so with M7 on top it took M7 from the
+# slices, whose views obstruct M1 to M6. It routes to a closed M8 instead,
+# and the layers go back to M2-M7 before the database is written.
+export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_restore.tcl
 
 # The slice's layout is merged into the top's GDS. The fakerams have no
 # layout of their own in the kit, so their cells stay empty.

@@ -1,0 +1,22 @@
+# Top global routing layers
+
+source $::env(MTR_FLOW)/common/grt_layers.tcl
+
+# Route to M8 and give M8 no capacity
+# The router blocks the top routing layer over any macro that obstructs the
+# layer just below it. With M7 on top it blocked M7 over the slices, whose
+# views obstruct M1 to M6, so the register port's wires had no vertical
+# capacity from their north pins down to the spine. With M8 on top and
+# closed, M7 keeps its tracks over the slices and no wire takes M8. The
+# layers are raised first, since the router ignores an adjustment above its
+# top layer.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment M8 1.0
+
+# Give M7 its full capacity
+# Over the slices the router keeps only half of M7's tracks, since M6 below is
+# obstructed, and the 25% adjustment then left 3 of 9 tracks in each routing
+# cell column for the register port's wires. On the clock-tree database the
+# route ended 30 congestion iterations with 185 overflow instead of 430.
+set_global_routing_layer_adjustment M7 0.0
