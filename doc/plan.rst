@@ -240,19 +240,24 @@ Slice area was first derived at 47% starting utilization:
 
 That slice did not route. Its global route used 96.6% of the M2 to M6
 resources and left 160,597 overflow, most over the west SRAMs and along the
-south strip (``runs/slice_route.rst``). The slice is therefore 170 x 115 um
-(19,550 um2). The macro row is 5 x 16.72 = 83.6 um wide and 84 um tall, so
-the pin channels are 21, 42 and 21 um wide, and a 30 um strip runs along the
-south edge under the macros. The starting utilization is about 25% of the core
-less the macros, against the specification's 47%, and stands as a listed miss.
+south strip (``runs/slice_route.rst``). At 170 x 115 um it routed globally
+only with the router's capacity raised above the platform's, and detailed
+routing then stalled in the 30 um strip south of the macro row, which carries
+every east-west wire below M6. The slice is therefore 170 x 144.99 um
+(24,650 um2). The macro row is 5 x 16.72 = 83.6 um wide and 84 um tall, so
+the pin channels are 21, 42 and 21 um wide, and a 60 um strip runs along the
+south edge under the macros. The starting utilization is about 15% of the
+core less the macros, against the specification's 47%, and stands as a
+listed miss.
 
 Slice pins: 12 lookup request, 131 response, ``lk_hold``, 81 update, 2 status,
 80 register access, 2 clock and reset and 10 scan, 319 in all. On M5 at two
 tracks per pin (0.096 um) they need 31 um of the 170 um south edge.
 
-Top area: 430 x 286.74 um (123,300 um2, 3:2). Two rows of slices, 2 x 170 + 10 um
+Top area: 430 x 346.68 um (149,100 um2, 5:4). Two rows of slices, 2 x 170 + 10 um
 channel + 15 um west column + 65 um east column = 430 um wide, and
-2 x 115 + 57 um spine = 287 um tall. The four slices take 78,200 um2 and the
+2 x 145 + 57 um spine = 347 um tall. The taller slices cost the plan's 3:2
+outline. The four slices take 98,600 um2 and the
 keep-out 3,000 um2. The top's own 15,000 cells (about 1,900 um2, *estimate*)
 and two mask SRAMs (722 um2) sit in the spine and the east column.
 
