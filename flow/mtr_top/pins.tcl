@@ -71,6 +71,56 @@ foreach range $excluded {
   append ::env(PLACE_PINS_ARGS) " -exclude $range"
 }
 
+# Spread the north pins evenly over the free M7 tracks
+# The pin placer packed them two tracks apart near their logic, up to five in
+# one routing cell, but over the slice each pin has only its own M7 column
+# down to the spine, and the global route overflowed there. Each pin is
+# fixed here in the west-to-east order of the cells that it connects to.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+set tracks {}
+foreach x [$track_grid getGridX] {
+  set x [to_microns $x]
+  if {$x < $north_left + 0.5 || $x > $north_right - 0.5} {
+    continue
+  }
+  set free 1
+  foreach range $excluded {
+    lassign [split [string range $range 4 end] -] left right
+    if {$x > $left - 0.1 && $x < $right + 0.1} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    lappend tracks $x
+  }
+}
+if {[llength $tracks] < [llength $north]} {
+  error "pins: [llength $tracks] free M7 tracks for [llength $north] north pins"
+}
+
+proc mean_load_x {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set sum 0.0
+  set count 0
+  foreach term [$net getITerms] {
+    set sum [expr {$sum + [to_microns [lindex [[$term getInst] getLocation] 0]]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+set north_by_x [lsort -real -index 1 [lmap name $north {list $name [mean_load_x $name]}]]
+set slot_step [expr {([llength $tracks] - 1) / double(max([llength $north] - 1, 1))}]
+set pin_y [to_microns [$die yMax]]
+set index 0
+foreach entry $north_by_x {
+  set x [lindex $tracks [expr {round($index * $slot_step)}]]
+  place_pin -pin_name [lindex $entry 0] -layer M7 -location [list $x $pin_y] -pin_size {0.032 0.069} -force_to_die_boundary
+  incr index
+}
+puts "pins: [llength $north] north pins on [llength $tracks] free M7 tracks, every [format %.2f [expr {$slot_step * 0.064}]] um"
+
 # Keep each wide bus of the west and south edges in bit order. The register
 # port's buses on the north edge stay unordered: between two straps there is
 # room for about 20 pins, fewer than a bus holds.
