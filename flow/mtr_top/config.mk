@@ -65,6 +65,9 @@ export MAX_ROUTING_LAYER = M7
 # slices, whose views obstruct M1 to M6. It routes to a closed M8 instead,
 # and the layers go back to M2-M7 before the database is written.
 export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_layers.tcl
+# More congestion iterations than the stock 30: with the north pins spread,
+# the route ended 30 iterations with 8 overflow, all on one register-port net.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_restore.tcl
 
 # The slice's layout is merged into the top's GDS. The fakerams have no
