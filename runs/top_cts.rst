@@ -209,3 +209,31 @@ capacity at the top. Probes on the clock-tree database of top-route-3
 The remaining overflow is local crowding of up to five north pins in one
 0.57 um routing-cell column. Eight guides were still written on M8; whether
 the detailed router keeps off M8 is checked on the route.
+
+Top at 430 x 346.68 um
+----------------------
+
+The taller slice (``slice_route.rst``) makes the top 430 x 346.68 um. Its
+first placement read slice views written from the slice's placed database,
+whose clock insertion (2,864 ps, an unbuffered clock) threw the top's tree
+off by 2.8 ns. The views now come from the slice's clock-tree database, as
+before (slice insertion 396.1 ps at SS).
+
+top-route-4 (commit 4c6e6d2 with the closed M8, views from the clock-tree
+database of the 145 um slice) routed globally with 560 overflow, all on M6
+over the north-east slice at x = 230 to 305 um, on the register port's nets
+(``reg_rdata[20]`` 38 routing cells, ``reg_rdata[26]`` 33, ``reg_addr[2]``
+30, ``cfg_clk`` 29). The pin placer had packed the north pins two tracks
+apart near their logic. ``flow/mtr_top/pins.tcl`` now fixes each north pin on
+its own free M7 track, 0.55 um apart, in the west-to-east order of the cells
+that it drives or is driven by.
+
+top-route-5 (that change): placed, the clock tree built with the slices
+6.2 ps after the top's registers, 3,010 hold buffers and -4.4 ps of hold left
+(``u_select.link_q[99]``), setup -224.4 ps on ``g_slice[2].u_slice/scan_in[2]``
+(a shift path, which the flow times at 889 ps). The global route::
+
+   30 congestion iterations     8 overflow, all one net (reg_rdata[4], M6)
+   60 congestion iterations     0 overflow (8.48% of M2 to M8 in use)
+
+The flow now runs 60 congestion iterations at the top.
