@@ -219,7 +219,7 @@ whose clock insertion (2,864 ps, an unbuffered clock) threw the top's tree
 off by 2.8 ns. The views now come from the slice's clock-tree database, as
 before (slice insertion 396.1 ps at SS).
 
-top-route-4 (commit 4c6e6d2 with the closed M8, views from the clock-tree
+top-route-4 (commit 8c09095 with the closed M8, views from the clock-tree
 database of the 145 um slice) routed globally with 560 overflow, all on M6
 over the north-east slice at x = 230 to 305 um, on the register port's nets
 (``reg_rdata[20]`` 38 routing cells, ``reg_rdata[26]`` 33, ``reg_addr[2]``
@@ -228,7 +228,7 @@ apart near their logic. ``flow/mtr_top/pins.tcl`` now fixes each north pin on
 its own free M7 track, 0.55 um apart, in the west-to-east order of the cells
 that it drives or is driven by.
 
-top-route-5 (that change): placed, the clock tree built with the slices
+top-route-5 (commits ab72136 and c1272b1): placed, the clock tree built with the slices
 6.2 ps after the top's registers, 3,010 hold buffers and -4.4 ps of hold left
 (``u_select.link_q[99]``), setup -224.4 ps on ``g_slice[2].u_slice/scan_in[2]``
 (a shift path, which the flow times at 889 ps). The global route::
