@@ -241,6 +241,50 @@ not give.
      - 97,717 after iteration 2
      - -
      - ``slice_route.rst``
+   * - slice-route-8 probe
+     - ``mtr_slice``
+     - a57dcc3 (slice-route-8's global route)
+     - detailed route, 2 iterations with markers written
+     - -
+     - -
+     - -
+     - -
+     - 94,690 after iteration 1, in the south strip
+     - -
+     - ``slice_route.rst``
+   * - var-h115, var-h130, var-h145
+     - ``mtr_slice``
+     - 22a378f netlist at 115.02, 129.87 and 144.99 um tall
+     - global route probe, 25% adjustment, 20 iterations
+     - +48.0, +74.5, +110.0 placed
+     - -
+     - -
+     - 45,628, 2,787, 758
+     - -
+     - 3,220, 3,083, 3,132 (design area less macros)
+     - ``slice_route.rst``
+   * - top-route-4
+     - ``mtr_top``
+     - 1cfe0f5, 430 x 346.68 um, closed M8, slices by clock-tree views
+     - global route failed (GRT-0116)
+     - -
+     - -
+     - -
+     - 560 (M6, north pins) after 30 iterations
+     - -
+     - -
+     - ``top_cts.rst``
+   * - top-route-5
+     - ``mtr_top``
+     - 1cfe0f5 with the north pins spread, 60 congestion iterations
+     - global route
+     - -224.4 (CTS, shift path ``scan_in[2]`` of a slice)
+     - -1,981
+     - -4.4 (3,010 hold buffers)
+     - 0 after 60 iterations (8 after 30)
+     - -
+     - -
+     - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each
