@@ -294,3 +294,27 @@ platform's 25%, global routes of placements at three heights
 
 The slice is now 170 x 144.99 um, and the route keeps the platform's 25% of
 every layer free (commit of this record). The top grows to 430 x 346.68 um.
+
+slice-route-9, 170 x 144.99 um
+------------------------------
+
+Commit e02d411 (the RTL of commit 1cfe0f5), from synthesis. Placed at
++96.5 ps. The clock tree left no setup miss, and hold repair added 483
+buffers (+5.0 ps). ``make check-targets-slice`` on its clock-tree database:
+SLVT 0.3%, hold buffers 1.11%, starting utilization 15.0% (listed), pin edges
+pass, clock transition 289.4 ps (listed).
+
+The global route did not finish without overflow. After its 60 congestion
+iterations the router took the non-default rule off the clock root
+(``GRT-0273``) and ran 60 more, whose overflowed routing cells went::
+
+   iteration       5    10    15    20    25    30    35    40    45    50    55    60
+   cells         796   268   103    64    52    34    18    35    28    18    33    25
+
+and it stopped at 33 overflow (M5 26, M3 5, M4 1, M6 1) with
+``GRT-0116``. Every overflowed cell is vertical, in the row along the macro
+row's south edge (y = 60 to 62 um) across the centre channel's mouth
+(x = 53 to 99 um), one track over capacity: every wire between the strip and
+the centre channel crosses that row. The M5 straps, at 2.16 um, and their
+stacked vias from M2, which also land on M3, take part of exactly those
+vertical tracks. No detailed route was started.
