@@ -277,14 +277,26 @@ not give.
    * - top-route-5
      - ``mtr_top``
      - 1cfe0f5 with the north pins spread, 60 congestion iterations
-     - global route
-     - -224.4 (CTS, shift path ``scan_in[2]`` of a slice)
-     - -1,981
-     - -4.4 (3,010 hold buffers)
+     - global route and its repair
+     - -172.9 after the route's repair (``u_mask_gate`` ICG enable); -224.4
+       after the tree (shift path ``scan_in[2]`` of a slice)
+     - -1,296.7
+     - +5.0 (3,432 hold buffers)
      - 0 after 60 iterations (8 after 30)
      - -
      - -
      - ``top_cts.rst``
+   * - slice-route-9
+     - ``mtr_slice``
+     - 1cfe0f5, 170 x 144.99 um, 25% adjustment (commit e02d411)
+     - global route failed (GRT-0116)
+     - +96.5 placed; no setup miss after the tree
+     - 0
+     - +5.0 (483 hold buffers)
+     - 33 (M5 26, M3 5) after 60 + 60 iterations
+     - -
+     - 3,166 (25,293 instances, clock-tree database)
+     - ``slice_route.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each

@@ -237,3 +237,11 @@ top-route-5 (commits ab72136 and c1272b1): placed, the clock tree built with the
    60 congestion iterations     0 overflow (8.48% of M2 to M8 in use)
 
 The flow now runs 60 congestion iterations at the top.
+
+After the route, the flow's repair took hold from -73.0 ps to +5.0 ps with
+422 more hold buffers, and left setup at -172.9 ps on
+``u_reach_intake.u_mask_gate.u_icg/ENA`` (TNS -1,296.7 ps): the clock gate of
+the intake's mask registers takes its clock early on the tree, and its enable
+comes from registers at the leaves. Detailed routing was started and then
+stopped at once, because the timing was not near closure; the enable path
+comes first.
