@@ -318,3 +318,29 @@ row's south edge (y = 60 to 62 um) across the centre channel's mouth
 the centre channel crosses that row. The M5 straps, at 2.16 um, and their
 stacked vias from M2, which also land on M3, take part of exactly those
 vertical tracks. No detailed route was started.
+
+A probe with the M5 straps at 4.32 um instead of 2.16 um (half the straps
+and half the stacked vias from M2) gave the router 6.5% more M3 and 10.5%
+more M5, but after 20 congestion iterations at 25% it overflowed more than
+the same netlist with the flow's grid (``build/lead/var_grt.sh``, commit
+e02d411):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 strap pitch
+     - Placed WNS (ps)
+     - Overflow after 20 iterations
+     - M3 / M5 overflow
+   * - 2.16 um (the flow's)
+     - +97.2 (placer's estimate)
+     - 392
+     - 135 / 161
+   * - 4.32 um
+     - +100.8 (placer's estimate)
+     - 652
+     - 179 / 280
+
+The grid is not what limits the mouth, so it stays as it is, and the
+slice's drop was not measured with either. The next step is the vertical
+demand itself across the mouth.
