@@ -337,7 +337,7 @@ e02d411):
      - 392
      - 135 / 161
    * - 4.32 um
-     - +100.8 (placer's estimate)
+     - +104.2 (placer's estimate)
      - 652
      - 179 / 280
 
