@@ -297,6 +297,17 @@ not give.
      - -
      - 3,166 (25,293 instances, clock-tree database)
      - ``slice_route.rst``
+   * - var-h145ref, var-h145m5
+     - ``mtr_slice``
+     - 1cfe0f5 at 144.99 um, M5 straps at 2.16 and 4.32 um
+     - global route probe, 25% adjustment, 20 iterations
+     - +97.2, +104.2 (placer's estimate)
+     - -
+     - -
+     - 392, 652
+     - -
+     - -
+     - ``slice_route.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each
