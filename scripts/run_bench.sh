@@ -61,26 +61,26 @@ failed=0
 total=0
 count=0
 for base in "${runs[@]}"; do
- for start in "${starts[@]}"; do
-  entry="$base ${start#*:}"
-  count=$((count + 1))
-  name="$(echo "$base" | sed 's/^+//; s/ +/,/g'),start=${start%%:*}"
-  log="$out/$(echo "$name" | tr '=,' '__').log"
-  begin=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  "$out/obj/mtr_tb" $entry +period_ns="$period" > "$log" 2>&1 || true
-  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
-  total=$(echo "$total + $seconds" | bc)
-  last=$(grep -v '^- ' "$log" | tail -1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
-    verdict=PASS
-  else
-    verdict=FAIL
-    failed=$((failed + 1))
-  fi
-  printf 'run_bench: %-44s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
-  [ "$verdict" = PASS ] || grep -m 5 '^ERROR\|%Error' "$log" || true
- done
+  for start in "${starts[@]}"; do
+    entry="$base ${start#*:}"
+    count=$((count + 1))
+    name="$(echo "$base" | sed 's/^+//; s/ +/,/g'),start=${start%%:*}"
+    log="$out/$(echo "$name" | tr '=,' '__').log"
+    begin=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$out/obj/mtr_tb" $entry +period_ns="$period" > "$log" 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+    total=$(echo "$total + $seconds" | bc)
+    last=$(grep -v '^- ' "$log" | tail -1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+      verdict=PASS
+    else
+      verdict=FAIL
+      failed=$((failed + 1))
+    fi
+    printf 'run_bench: %-44s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    [ "$verdict" = PASS ] || grep -m 5 '^ERROR\|%Error' "$log" || true
+  done
 done
 
 printf 'run_bench: %d runs, %d failed, %.1f s in all\n' "$count" "$failed" "$total"

@@ -45,7 +45,7 @@ set_io_pin_constraint -region top:$north_left-$north_right -pin_names $north
 # a row short of the core's edge, so each that comes within 3 um counts. The margin of
 # 0.6 um clears the routing cells that each strap touches.
 set strap_margin 0.6
-set excluded {}
+set strap_spans {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -58,17 +58,17 @@ foreach net [$block getNets] {
       set left [expr {[to_microns [$box xMin]] - $strap_margin}]
       set right [expr {[to_microns [$box xMax]] + $strap_margin}]
       if {$right > $north_left && $left < $north_right} {
-        lappend excluded [format "top:%.3f-%.3f" $left $right]
+        lappend strap_spans [list [format %.3f $left] [format %.3f $right]]
       }
     }
   }
 }
-if {[llength $excluded] == 0} {
+if {[llength $strap_spans] == 0} {
   error "pins: no M7 supply strap found under the north pin region"
 }
-puts "pins: [llength $excluded] M7 straps kept clear of the north pins"
-foreach range $excluded {
-  append ::env(PLACE_PINS_ARGS) " -exclude $range"
+puts "pins: [llength $strap_spans] M7 straps kept clear of the north pins"
+foreach span $strap_spans {
+  append ::env(PLACE_PINS_ARGS) " -exclude top:[join $span -]"
 }
 
 # Spread the north pins evenly over the free M7 tracks
@@ -84,8 +84,8 @@ foreach x [$track_grid getGridX] {
     continue
   }
   set free 1
-  foreach range $excluded {
-    lassign [split [string range $range 4 end] -] left right
+  foreach span $strap_spans {
+    lassign $span left right
     if {$x > $left - 0.1 && $x < $right + 0.1} {
       set free 0
       break
@@ -119,7 +119,8 @@ foreach entry $north_by_x {
   place_pin -pin_name [lindex $entry 0] -layer M7 -location [list $x $pin_y] -pin_size {0.032 0.069} -force_to_die_boundary
   incr index
 }
-puts "pins: [llength $north] north pins on [llength $tracks] free M7 tracks, every [format %.2f [expr {$slot_step * 0.064}]] um"
+set north_span [expr {[lindex $tracks end] - [lindex $tracks 0]}]
+puts "pins: [llength $north] north pins on [llength $tracks] free M7 tracks over [format %.1f $north_span] um"
 
 # Keep each wide bus of the west and south edges in bit order. The register
 # port's buses on the north edge stay unordered: between two straps there is
