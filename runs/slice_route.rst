@@ -344,3 +344,6 @@ e02d411):
 The grid is not what limits the mouth, so it stays as it is, and the
 slice's drop was not measured with either. The next step is the vertical
 demand itself across the mouth.
+
+The clock-tree database of slice-route-9 is pictured in
+``runs/slice_route9_cts.png``.
