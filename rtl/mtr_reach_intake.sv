@@ -36,7 +36,7 @@ module mtr_reach_intake (
   logic [5:0]       dest_q;
   logic [127:0]     mask_q;
   logic             accept;
-  logic             mask_clk;
+  logic [7:0]       mask_clk;
   logic             read_copy;
   logic             read_copy_q;
   logic             stage_valid_q;
@@ -156,15 +156,20 @@ module mtr_reach_intake (
     end
   end
 
-  mtr_clock_gate u_mask_gate (
-    .clk      (clk),
-    .enable   (accept),
-    .scan_en  (scan_en),
-    .gated_clk(mask_clk)
-  );
+  // Gate the mask copy in eight groups
+  // One gate for all 128 registers was clocked 230 ps ahead of them by its
+  // own subtree, which the enable from reach_valid could not meet.
+  for (genvar group = 0; group < 8; group++) begin : g_mask
+    mtr_clock_gate u_mask_gate (
+      .clk      (clk),
+      .enable   (accept),
+      .scan_en  (scan_en),
+      .gated_clk(mask_clk[group])
+    );
 
-  always_ff @(posedge mask_clk) begin
-    mask_q <= reach_mask;
+    always_ff @(posedge mask_clk[group]) begin
+      mask_q[group*16 +: 16] <= reach_mask[group*16 +: 16];
+    end
   end
 
   // Drive the SRAM pins from registers
