@@ -130,9 +130,11 @@ if {$mode eq "flow"} {
 # Both resets assert asynchronously through their synchronizers, and the core
 # reset also lowers the ready outputs in the cycle it falls. Each is bounded by
 # one period of its own clock and has no hold check, because its timing
-# against the clock is free.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg 0 [get_ports cfg_rst_n]
+# against the clock is free. The delays take no reference pin: its clock
+# arrival would count into the bound, which ignores clock latency only at
+# the capture end.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]

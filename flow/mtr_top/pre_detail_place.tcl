@@ -43,3 +43,5 @@ foreach port [$block getBTerms] {
   incr moved
 }
 puts "pre_detail_place: $moved north port buffers moved below their pins"
+
+source $::env(MTR_FLOW)/common/gate_place.tcl
