@@ -81,3 +81,13 @@ foreach {west_edge east_edge} [list [expr {$x_a0 + $sram_width}] $x_b0 [expr {$x
   $blockage setSoft
 }
 puts "Slice pair channels: soft placement blockages from [format %.2f $blockage_bottom] um to the core top"
+
+# Keep the placer's logic out of the centre channel
+# With the fold's logic in the centre channel, 1,720 nets crossed the
+# channel's 42 um mouth into the south strip, only 15 of them from the member
+# SRAMs, and the global route stayed one vertical track over capacity along
+# the mouth. A soft blockage over the whole channel leaves only the member
+# SRAMs' pins to cross it.
+set blockage [odb::dbBlockage_create $block [to_dbu [expr {$x_b0 + $sram_width}]] [to_dbu $row_bottom] [to_dbu $x_member] $core_top_dbu]
+$blockage setSoft
+puts "Slice centre channel: soft placement blockage from [format %.2f $row_bottom] um to the core top"
