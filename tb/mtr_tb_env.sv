@@ -1424,6 +1424,81 @@ package mtr_tb_env_pkg;
         first_grants();
       end
       lookups_off();
+      check_reset_forgets();
+    endtask
+
+    // Poll STATUS until no pass and no repair runs
+    task automatic wait_engine_idle(input int limit);
+      logic [31:0] word;
+      longint deadline;
+      deadline = cycle + limit;
+      forever begin
+        reg_read(REG_STATUS, word);
+        if (!word[STATUS_PASS_BUSY] && !word[STATUS_REPAIR_BUSY]) break;
+        if (cycle > deadline) begin
+          fail($sformatf("STATUS %h: pass or repair still busy after %0d cycles", word, limit));
+          break;
+        end
+      end
+    endtask
+
+    // A core reset forgets every pick, and its pass finds nothing to sweep
+    task automatic check_reset_forgets();
+      logic [31:0] word;
+      longint after_reset;
+      longint quiet_pass;
+      int dest;
+      int link;
+      int groups[SLICES];
+
+      // Send a pick message that makes a destination reachable just before the reset
+      note("picks and sweeps after a core reset");
+      reg_write_word(REG_IRQ_ENABLE, 32'h3);
+      dest = pick_range(0, DESTS - 1);
+      send_reach(dest, random_mask(6) | onehot(7'(pick_range(0, 127))));
+      wait_reach_drained(2000);
+      model_pass();
+      converge(1'b1, 1'b0, 6000);
+      note($sformatf("destination %0d reachable on link %0d before the reset", dest, model.pick[dest]));
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_ready(1200);
+
+      // Time the repair that the post-reset pass opened
+      wait_engine_idle(2000);
+      reg_read(REG_REPAIR_CYCLES, word);
+      after_reset = longint'(word[15:0]);
+
+      // Fold every destination in one group of each slice: none is reachable yet
+      for (int s = 0; s < SLICES; s++) begin
+        groups[s] = group_at(s, pick_range(0, 511));
+        write_member(groups[s], '1);
+      end
+      lk_groups.delete();
+      for (int s = 0; s < SLICES; s++) lk_groups.push_back(groups[s]);
+      lk_by_port = 1'b1;
+      lk_ports = 4'hF;
+      lk_mode = LK_GROUPS;
+      core_wait(24);
+      lookups_off();
+
+      // Time a pass that changes no pick, and compare
+      link = pick_range(0, 127);
+      set_links(link_up_cmd ^ onehot(7'(link)));
+      model_pass();
+      core_wait(8);
+      wait_engine_idle(2000);
+      reg_read(REG_REPAIR_CYCLES, word);
+      quiet_pass = longint'(word[15:0]);
+      note($sformatf("REPAIR_CYCLES %0d after the reset, %0d for a pass that changes nothing", after_reset, quiet_pass));
+      if (quiet_pass == 0)
+        fail("REPAIR_CYCLES is 0 after a link change");
+      else if (after_reset > quiet_pass + 4)
+        fail($sformatf("the repair after a core reset took %0d cycles, but with nothing reachable it is one pass of %0d",
+                       after_reset, quiet_pass));
+      set_links(link_up_cmd ^ onehot(7'(link)));
+      model_pass();
+      core_wait(8);
+      wait_engine_idle(2000);
     endtask
 
     //--------------------------------------------------------------------------
@@ -2234,7 +2309,78 @@ package mtr_tb_env_pkg;
       end
       note($sformatf("commits seen after the sweep fold %0d, ahead of it %0d, not told apart %0d",
                      sweep_first, before_first, unclear));
+      check_test_mode_holds();
       scan_all();
+    endtask
+
+    // Keep every SRAM as it stands while test_mode is high
+    // The checks allow either bank of a group afterwards, since only the SRAM enables are specified
+    // for test mode. Each round's commit aims at the other bank, so both SRAMs of every pair are tried.
+    task automatic check_test_mode_holds();
+      int groups[2 * SLICES];
+      int first;
+      int second;
+      int word;
+      logic [127:0] sets[2];
+      logic [63:0] during;
+      logic [31:0] rdata;
+
+      // Find two reachable destinations whose picks differ within one word
+      first = -1;
+      second = -1;
+      for (int a = 0; a < DESTS && second < 0; a++)
+        for (int b = a + 1; b < DESTS && second < 0; b++)
+          if (model.reachable[a] && model.reachable[b] && model.pick[a] != model.pick[b] &&
+              model.pick[a] / 32 == model.pick[b] / 32) begin
+            first = a;
+            second = b;
+          end
+      if (second < 0) begin
+        fail("no two reachable destinations with picks in one word");
+        return;
+      end
+      word = model.pick[first] / 32;
+      sets[0] = model.fold(64'h1 << first);
+      sets[1] = model.fold(64'h1 << second);
+      during = (64'h1 << first) | (64'h1 << second);
+      note($sformatf("member commits with test_mode high: destinations %0d and %0d on links %0d and %0d",
+                     first, second, model.pick[first], model.pick[second]));
+
+      // Leave one set in each bank of a group on every SRAM pair
+      for (int i = 0; i < 2 * SLICES; i++) begin
+        groups[i] = group_at(i / 2, 500 + i % 2);
+        write_member(groups[i], 64'h1 << first);
+        write_member(groups[i], 64'h1 << second);
+      end
+
+      for (int round = 0; round < 2; round++) begin
+        // Commit a third bitmap to every group in test mode
+        core_wait(12);
+        pin_test_mode = 1'b1;
+        ->drive;
+        core_wait(12);
+        for (int i = 0; i < 2 * SLICES; i++) begin
+          reg_write_word(member_addr(groups[i], 0), during[31:0]);
+          model.write_member(groups[i], 0, during[31:0]);
+          reg_write_word(member_addr(groups[i], 1), during[63:32]);
+        end
+        core_wait(12);
+        pin_test_mode = 1'b0;
+        ->drive;
+        core_wait(12);
+
+        // Check that neither the link sets nor the bitmaps moved
+        for (int i = 0; i < 2 * SLICES; i++) begin
+          reg_read(linkset_addr(groups[i], word), rdata);
+          if (rdata !== sets[0][32*word +: 32] && rdata !== sets[1][32*word +: 32])
+            fail($sformatf("LINKSET word %0d of group %0d is %h after test mode, the banks held %h and %h",
+                           word, groups[i], rdata, sets[0][32*word +: 32], sets[1][32*word +: 32]));
+          reg_expect(member_addr(groups[i], 1), '1, model.member_word(groups[i], 1), "MEMBER high half after test mode");
+        end
+      end
+
+      // Commit a known set again before any lookup
+      for (int i = 0; i < 2 * SLICES; i++) write_member(groups[i], 64'h1 << second);
     endtask
 
     //--------------------------------------------------------------------------
