@@ -1647,10 +1647,52 @@ package mtr_tb_env_pkg;
       cycles = reg_ack_cycle - reg_rise_cycle;
     endtask
 
+    longint last_withheld[SLICES];
+
+    // Count the grants withheld from each hammered slice, and how close they come
+    // Only one write slot of a slice loses its SRAM here. Its write is served 20 cycles after its first
+    // loss (16 losses, lk_hold, the withheld grant and three more cycles), and the slot's next write
+    // must lose 16 cycles of its own, so two withheld grants are at least 20 cycles apart.
+    task automatic watch_withheld(input int cycles, input int spacing);
+      longint answered[SLICES];
+      longint last[SLICES];
+      longint closest[SLICES];
+      int withheld[SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        answered[s] = slice_responses[s];
+        last[s] = -1;
+        closest[s] = cycles;
+        withheld[s] = 0;
+      end
+      core_wait(12);
+      for (int s = 0; s < SLICES; s++) answered[s] = slice_responses[s];
+      repeat (cycles) begin
+        @(posedge vif.core_clk);
+        for (int s = 0; s < SLICES; s++) begin
+          if (slice_responses[s] == answered[s]) begin
+            withheld[s]++;
+            if (last[s] >= 0 && cycle - last[s] < closest[s]) closest[s] = cycle - last[s];
+            last[s] = cycle;
+            last_withheld[s] = cycle;
+          end
+          answered[s] = slice_responses[s];
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        note($sformatf("slice %0d withheld %0d grants, %0d cycles apart at the closest", s, withheld[s], closest[s]));
+        if (closest[s] < spacing)
+          fail($sformatf("slice %0d withheld grants %0d cycles apart, but a held write slot needs %0d",
+                         s, closest[s], spacing));
+      end
+    endtask
+
     task automatic test_contention();
       logic [31:0] rdata;
       longint quiet;
       longint loaded;
+      longint quiet_sum;
+      longint loaded_sum;
+      real delay;
       longint earlier;
       int target;
       int readback;
@@ -1719,21 +1761,37 @@ package mtr_tb_env_pkg;
       target = group_at(0, 10);
       readback = group_at(0, 12);
       note(outcome(READBACK_AGAINST_LOOKUPS));
-      timed_read(linkset_addr(readback, 0), rdata, quiet);
-      if (rdata !== model.linkset_word(readback, 0)) fail("LINKSET read-back in a quiet engine");
+      quiet_sum = 0;
+      for (int k = 0; k < 8; k++) begin
+        timed_read(linkset_addr(readback, k % 4), rdata, quiet);
+        quiet_sum += quiet;
+        if (rdata !== model.linkset_word(readback, k % 4)) fail("LINKSET read-back in a quiet engine");
+      end
       lk_groups.delete();
       lk_groups.push_back(target);
       lk_mode = LK_GROUPS;
       core_wait(20);
-      for (int w = 0; w < 4; w++) begin
-        timed_read(linkset_addr(readback, w), rdata, loaded);
-        note($sformatf("LINKSET read-back under a hammered SRAM: %0d core cycles, %0d quiet", loaded, quiet));
-        if (rdata !== model.linkset_word(readback, w))
-          fail($sformatf("LINKSET word %0d of group %0d read %h, expected %h", w, readback, rdata,
-                         model.linkset_word(readback, w)));
-        if (loaded > quiet + ACCESS_CORE_BOUND)
-          fail($sformatf("read-back against lookups took %0d core cycles, bound %0d", loaded, quiet + ACCESS_CORE_BOUND));
+      loaded_sum = 0;
+      for (int k = 0; k < 8; k++) begin
+        timed_read(linkset_addr(readback, k % 4), rdata, loaded);
+        loaded_sum += loaded;
+        if (rdata !== model.linkset_word(readback, k % 4))
+          fail($sformatf("LINKSET word %0d of group %0d read %h, expected %h", k % 4, readback, rdata,
+                         model.linkset_word(readback, k % 4)));
+        if (loaded > quiet_sum / 8 + ACCESS_CORE_BOUND)
+          fail($sformatf("read-back against lookups took %0d core cycles, bound %0d", loaded,
+                         quiet_sum / 8 + ACCESS_CORE_BOUND));
       end
+
+      // Check the delay of a read-back that loses its SRAM
+      // It is served after 16 lost cycles, the lk_hold cycle, the withheld grant and the three cycles
+      // after it, so 20 cycles later than in a quiet engine. The mean over eight reads each way
+      // evens out the phase of cfg_clk.
+      delay = real'(loaded_sum - quiet_sum) / 8.0;
+      note($sformatf("LINKSET read-back: %0.1f core cycles quiet, %0.1f under a hammered SRAM, %0.1f later",
+                     real'(quiet_sum) / 8.0, real'(loaded_sum) / 8.0, delay));
+      if (delay < 17.0 || delay > 23.0)
+        fail($sformatf("a read-back against lookups is served %0.1f cycles late, expected 20", delay));
       for (int w = 0; w < 4; w++) begin
         timed_read(member_addr(readback, w % 2), rdata, loaded);
         if (rdata !== model.member_word(readback, w % 2)) fail("member read under a hammered slice");
@@ -1779,7 +1837,7 @@ package mtr_tb_env_pkg;
       for (int d = 0; d < DESTS; d++) if (model.reachable[d]) picked |= onehot(model.pick[d]);
       set_links(link_up_cmd & ~picked);
       model_pass();
-      core_wait(400);
+      watch_withheld(400, 20);
       for (int slice = 0; slice < SLICES; slice++) lk_groups[slice] = sram_group[slice][1];
       for (int slice = 0; slice < SLICES; slice++) begin
         group = group_at(slice, 64 + 2 * slice);
@@ -1827,6 +1885,141 @@ package mtr_tb_env_pkg;
         lk_ports = 4'hF;
         scan_all(round == 3);
       end
+      sweep_against_access(sram_group);
+    endtask
+
+    // Commit a group's high half over the zero low half staged in its slice
+    task automatic commit_high(input int group, input logic [63:0] bitmap);
+      note_member(group, bitmap);
+      reg_write_word(member_addr(group, 1), bitmap[63:32]);
+      model.write_member(group, 1, bitmap[63:32]);
+      settle_group(group);
+    endtask
+
+    // Move a destination to the next link that is up, by message
+    task automatic move_by_message(input int dest, input int offset);
+      int link;
+      link = (model.pick[dest] + 1 + offset) % LINKS;
+      while (!link_up_cmd[link]) link = (link + 1) % LINKS;
+      send_reach(dest, onehot(7'(link)));
+      wait_reach_drained(500);
+      model_pass();
+    endtask
+
+    // Commit a group of each slice while its sweep waits on a held write, then read it back and commit
+    // it again while the sweep rewrites the other index parity beside it
+    task automatic sweep_against_access(input int sram_group[SLICES][4]);
+      int dest;
+      int fewest;
+      int count;
+      int index;
+      int group;
+      int steady[2];
+      int probe[SLICES];
+      bit committed[SLICES];
+      logic [63:0] bitmap;
+      longint moved;
+
+      // Choose the moving destination with the fewest odd groups, and two steady ones
+      dest = -1;
+      fewest = GROUPS;
+      for (int d = 32; d < DESTS; d++) begin
+        if (!model.reachable[d]) continue;
+        count = 0;
+        for (int g = 0; g < GROUPS; g++) if (model.member[g][d] && (g >> 2) % 2 == 1) count++;
+        if (count < fewest) begin
+          fewest = count;
+          dest = d;
+        end
+      end
+      steady[0] = -1;
+      steady[1] = -1;
+      for (int d = 32; d < DESTS && steady[1] < 0; d++) begin
+        if (d == dest || !model.reachable[d]) continue;
+        if (steady[0] < 0) steady[0] = d;
+        else if (model.pick[d] != model.pick[steady[0]]) steady[1] = d;
+      end
+      if (dest < 0 || steady[1] < 0) begin
+        fail("no destinations for the sweep against register access");
+        return;
+      end
+      note($sformatf("sweep against register access: destination %0d moves, %0d odd groups lose it", dest, fewest));
+
+      // Remove the moving destination from every odd group
+      for (int g = 0; g < GROUPS; g++)
+        if (model.member[g][dest] && (g >> 2) % 2 == 1) write_member(g, model.member[g] & ~(64'h1 << dest));
+
+      // Load it alone into every free even row from index 384, and find an odd probe group
+      for (int slice = 0; slice < SLICES; slice++) begin
+        reg_write_word(member_addr(group_at(slice, 256), 0), 32'h0);
+        model.write_member(group_at(slice, 256), 0, 32'h0);
+        for (index = 384; index < 512; index += 2) begin
+          group = group_at(slice, index);
+          if (model.member[group] != '0 || group == sram_group[slice][0]) continue;
+          commit_high(group, 64'h1 << dest);
+          add_populated(group);
+        end
+        probe[slice] = -1;
+        for (index = 257; index < 512 && probe[slice] < 0; index += 2)
+          if (model.member[group_at(slice, index)] == '0 && group_at(slice, index) != sram_group[slice][1])
+            probe[slice] = group_at(slice, index);
+      end
+
+      // Leave one steady destination's set in each bank of every probe group
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int k = 0; k < 2; k++) commit_high(probe[slice], 64'h1 << steady[k]);
+        add_populated(probe[slice]);
+      end
+
+      // Hammer bank A of the even rows in every slice, and move the destination
+      note("commits behind sweep writes held back by lookups");
+      lk_groups.delete();
+      for (int slice = 0; slice < SLICES; slice++) lk_groups.push_back(sram_group[slice][0]);
+      lk_by_port = 1'b1;
+      lk_mode = LK_GROUPS;
+      lk_ports = 4'hF;
+      core_wait(10);
+      move_by_message(dest, 0);
+      moved = cycle;
+      for (int slice = 0; slice < SLICES; slice++) committed[slice] = 1'b0;
+
+      // Commit each probe group as soon as its slice withholds a grant
+      fork
+        watch_withheld(1200, 20);
+        for (int step = 0; step < 1100; step++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            if (committed[slice] || last_withheld[slice] < moved) continue;
+            committed[slice] = 1'b1;
+            commit_high(probe[slice], model.member[probe[slice]][steady[0]] ? 64'h1 << steady[1] : 64'h1 << steady[0]);
+          end
+          @(posedge vif.core_clk);
+        end
+      join
+      for (int slice = 0; slice < SLICES; slice++)
+        if (!committed[slice]) note($sformatf("slice %0d withheld no grant after the move", slice));
+      lookups_off();
+      converge(1'b1, 1'b0, 20000);
+
+      // Read back and commit each probe group while the sweep rewrites the even rows
+      note("read-back and commits beside a sweep of the other index parity");
+      lk_groups.delete();
+      for (int slice = 0; slice < SLICES; slice++) lk_groups.push_back(probe[slice]);
+      lk_mode = LK_GROUPS;
+      for (int round = 0; round < 5; round++) begin
+        move_by_message(dest, round);
+        core_wait(140);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          group = probe[slice];
+          index = model.member[group][steady[0]] ? 0 : 1;
+          reg_expect(linkset_addr(group, model.pick[steady[index]] / 32), '1,
+                     model.linkset_word(group, model.pick[steady[index]] / 32), "LINKSET beside a sweep");
+          commit_high(group, 64'h1 << steady[1 - index]);
+        end
+      end
+      lk_by_port = 1'b0;
+      converge(1'b1, 1'b0, 20000);
+      lookups_off();
+      scan_all(1'b0);
     endtask
 
     //--------------------------------------------------------------------------
