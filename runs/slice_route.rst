@@ -347,3 +347,47 @@ demand itself across the mouth.
 
 The clock-tree database of slice-route-9 is pictured in
 ``runs/slice_route9_cts.png``.
+
+Centre channel
+--------------
+
+The overflow at the mouth is a cut. On slice-route-9's placement, 1,720
+signal nets joined cells inside the 42 um centre channel to cells or pins
+south of it, and only 15 of those nets had a pin on a member SRAM: the
+placer had filled the channel with 5,598 cells of the fold, which then talked
+to the strip across the mouth. At 25% the mouth offers roughly 870 M3 and
+650 M5 tracks.
+
+Three placements of the same netlist were routed globally at 25% for 20
+congestion iterations (``build/lead/var_grt.sh``, commit e02d411 with the
+probe's macro script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Placed WNS (ps, placer's estimate)
+     - Overflow
+     - Wirelength (um)
+   * - channels as built (var-h145ref)
+     - +97.2
+     - 392
+     - 562,286
+   * - centre channel 50.3 um, pair channels 16.8 um (var-mc60)
+     - +96.9
+     - 34
+     - 524,273
+   * - soft blockage over the upper half of the centre channel (var-mch)
+     - +96.0
+     - 58
+     - 550,327
+   * - soft blockage over the whole centre channel (var-mcb)
+     - +88.2
+     - 0
+     - 506,195
+
+``flow/mtr_slice/macros.tcl`` now puts a soft placement blockage over the
+whole centre channel, so that the fold's cells sit in the strip and only the
+member SRAMs' pins cross the mouth. The blockage binds global placement only,
+so the repair and hold buffers at the member SRAMs' pins can still stand in
+the channel.

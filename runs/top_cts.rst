@@ -245,3 +245,33 @@ the intake's mask registers takes its clock early on the tree, and its enable
 comes from registers at the leaves. Detailed routing was started and then
 stopped at once, because the timing was not near closure; the enable path
 comes first.
+
+top-route-6: clock gates and resets
+-----------------------------------
+
+Global placement had left ``u_reach_intake.u_mask_gate.u_icg`` at
+y = 124 um, 141 um from its 128 registers along the south edge, and 74
+other clock gates 20 to 166 um from theirs. The tree builder gave each such
+gate a long subtree of its own and clocked the gate that much ahead of the
+registers, and the gate's enable, which is timed to the gate's clock pin,
+lost the difference. ``flow/common/gate_place.tcl`` (the top's
+``PRE_DETAIL_PLACE_TCL``) now starts each gate's legalization at the centre
+of its registers.
+
+The reset inputs took the mean clock arrival as their reference pin. The
+bound of one period, set with ``-ignore_clock_latency``, still counted that
+pin's clock arrival (719 ps) into the path, and ``core_rst_n`` missed by
+50.6 ps with a 220 ps path. The reset delays now take the clock alone.
+
+top-route-6 (commit of this record, RTL 1cfe0f5), after the global route's
+repair::
+
+   u_reach_intake.u_mask_gate.u_icg/ENA   1348.30  1432.96  -84.66 (VIOLATED)
+   g_slice[2].u_slice/scan_in[2]          1467.69  1516.61  -48.92 (VIOLATED)
+   u_reach_intake.mask_q[100]$_DFF_P_/D   1475.68  1496.76  -21.09 (VIOLATED)
+
+Placed beside its registers, the gate still took its clock 230 ps ahead of
+them (541 against 771 ps at SS), because it drives 128 registers through a
+subtree. The mask registers are now gated in eight groups of 16
+(``rtl/mtr_reach_intake.sv``), each gate clocking its registers directly.
+The global route had no overflow (8.67% of M2 to M7 in use).

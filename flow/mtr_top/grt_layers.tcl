@@ -20,3 +20,18 @@ set_global_routing_layer_adjustment M8 1.0
 # cell column for the register port's wires. On the clock-tree database the
 # route ended 30 congestion iterations with 185 overflow instead of 430.
 set_global_routing_layer_adjustment M7 0.0
+
+# Let legalization after the route's repair reach past a slice
+# Repair buffers on a wire over a slice can land 270 rows from the nearest
+# free row, beyond the legalizer's default reach of 100 (DPL-0036 on one
+# buffer in top-route-7). The stage's own calls take no arguments, so the
+# command is wrapped with the reach that the tree stage uses.
+if {[info commands ::mtr_stock_detailed_placement] eq ""} {
+  rename ::detailed_placement ::mtr_stock_detailed_placement
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {2000 400}
+    }
+    ::mtr_stock_detailed_placement {*}$args
+  }
+}
