@@ -308,6 +308,42 @@ not give.
      - -
      - -
      - ``slice_route.rst``
+   * - var-mc60, var-mch, var-mcb
+     - ``mtr_slice``
+     - 1cfe0f5 at 144.99 um: centre channel 50.3 um; blockage over its upper
+       half; blockage over all of it
+     - global route probe, 25% adjustment, 20 iterations
+     - +96.9, +96.0, +88.2 (placer's estimate)
+     - -
+     - -
+     - 34, 58, 0
+     - -
+     - -
+     - ``slice_route.rst``
+   * - top-route-6
+     - ``mtr_top``
+     - 1cfe0f5 with clock gates placed at their registers and the resets
+       timed from the clock edge
+     - global route and its repair
+     - -84.7 (``u_mask_gate`` ICG enable)
+     - -1,865.3
+     - +17.9
+     - 0
+     - -
+     - -
+     - ``top_cts.rst``
+   * - top-route-7
+     - ``mtr_top``
+     - 7d2d01e (mask registers gated in eight groups), slices by clock-tree
+       views
+     - global route and its repair
+     - -27.8 (shift path ``scan_in[2]`` of slice 2)
+     - -234.2
+     - +12.3
+     - 0
+     - -
+     - -
+     - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each

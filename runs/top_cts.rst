@@ -275,3 +275,17 @@ them (541 against 771 ps at SS), because it drives 128 registers through a
 subtree. The mask registers are now gated in eight groups of 16
 (``rtl/mtr_reach_intake.sv``), each gate clocking its registers directly.
 The global route had no overflow (8.67% of M2 to M7 in use).
+
+top-route-7 (commit 7d2d01e, the slices still by their clock-tree views)
+stopped in the route's repair with ``DPL-0036`` on one repair buffer,
+``wire17347``, which ``repair_design`` had put on a wire over a slice, more
+than the legalizer's default 100 rows from a free row. The stage's
+legalization now takes the reach of the tree stage
+(``flow/mtr_top/grt_layers.tcl``). Run again from its tree database::
+
+   g_slice[2].u_slice/scan_in[2]                 1341.65  1369.42  -27.76 (VIOLATED)
+   u_reach_intake.mask_q[57]$_DFF_P_/D           1338.63  1346.43   -7.81 (VIOLATED)
+   u_reach_intake.g_mask[7].u_mask_gate.u_icg/ENA 1216.93 1223.78   -6.85 (VIOLATED)
+
+TNS -234.2 ps, hold +12.3 ps, no overflow. The mask gates' enables went from
+-84.7 ps to -6.9 ps.
