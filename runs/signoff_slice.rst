@@ -84,3 +84,48 @@ zeros, from ones and from a random state (27 runs, all pass).
 ``signoff run ... --only bench,gatesim`` then passed 9 of 10 items: every run
 on the synthesized netlist, from all four starts. The final netlist's item
 cannot run until there is a ``6_final.odb``.
+
+Full run on the routed slice
+----------------------------
+
+``signoff run signoff/mtr_slice.toml -j 4 --record`` (signoff 1.6d, no
+``--only``) on run slice-route-10, with the bench of commit 066dfef. It took
+20.5 minutes. Verdict::
+
+   SIGNOFF FAIL mtr_slice (not signed off): 22 passed; failed: gatesim,
+   routing, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -85.85 ps at SS in ``func`` (78 of 5,107 endpoints, -1,798 ps
+       in all), +132.3 ps at TT, +177.0 ps at FF; hold -10.2 ps at FF and
+       -1.1 ps at TT (``acc_wdata[15]`` to ``u_sweep.access_wdata_q[15]``),
+       +2.6 ps at SS; ``shift`` meets setup by 3.69 ns and has the same hold
+       misses
+   * - electrical
+     - 969 pins over the 150 ps slew limit at SS, 101 at TT, 73 at FF
+       (worst ``_34754_/A2``, 316.6 ps at SS)
+   * - clocks
+     - clock-pin slew 159.6 ps at TT against 60 ps (28 of 2,199 pins,
+       worst ``u_sweep.g_slot[0].data[94]``); skew 98.6 ps, latency 331.9 ps
+       at SS
+   * - routing
+     - one M4 spacing marker at (96.52, 102.74) um, between
+       ``u_member1.u_ram`` and ``u_member0.rdata[0]``
+   * - gatesim
+     - every run passes on both netlists; the item fails only because the
+       pending row for the final netlist is no longer needed
+   * - drc, lvs, equiv, ir, power, crossings, constrained, sdc, exceptions
+     - pass; static drop 1.56 mV (0.22%) with ideal supplies on the slice's
+       M6 pins, power 69.0 mW (65.0 mW of it in the SRAMs)
+   * - mutants, coverage, bench
+     - pass (93.3% of all mutants, 100% of control mutants, 100% of lines
+       and branches)
+
+The setup misses, the slews and the clock-pin slews come from the clock
+gates' place in the tree (``slice_route.rst``). The hold misses at FF are
+two port paths of 10 ps or less.

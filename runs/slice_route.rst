@@ -391,3 +391,36 @@ whole centre channel, so that the fold's cells sit in the strip and only the
 member SRAMs' pins cross the mouth. The blockage binds global placement only,
 so the repair and hold buffers at the member SRAMs' pins can still stand in
 the channel.
+
+slice-route-10, routed
+----------------------
+
+Commit 1537887 (RTL of commit 1cfe0f5 for the slice), from floorplan, on 8
+threads. Placed at +88 ps (placer's estimate); the clock tree left no setup
+miss and added 230 hold buffers. The global route ended without overflow
+after 24 of its extra iterations (8.5 minutes, 34.5% of M2 to M6 in use),
+and its repair left setup at +0.1 ps and hold at +5.1 ps.
+
+The detailed route converged in 1 h 57 min::
+
+   iteration    0      1      2     3     4     5    ...  13   16   27   32 to 59
+   violations   29,738 17,252 16,390 4,590 2,555 1,490 ... 43   9    3    1
+
+and left one M4 spacing marker between ``u_member1.u_ram`` and the net
+``u_member0.rdata[0]`` at (96.52, 102.74) um, where the two member SRAMs
+abut. The slice then went through fill, the final report and GDS, and its
+views were written from ``6_final.odb`` and its SPEF, one corner a session
+(register insertion 346.3 ps at SS).
+
+Timing got worse from the global route to the routed SPEF: the flow's final
+report gives -85.85 ps of setup (TNS -1,797.8 ps) and -6.5 ps of hold. The
+worst path ends on ``u_sweep.g_slot[1].data[55]``, a register behind the
+slot's clock gate. That gate hangs on the tree's early branch, and its
+registers took their clock 116 ps ahead of the launching register. The same
+gates' outputs carry the worst clock slews (211.4 ps at SS on
+``clkbuf_0_u_sweep.g_slot[0].data_clk/A``, ``make check-targets-slice``),
+because one ``ICGx1`` drives each slot's whole subtree. Both point at the
+clock gates' place in the tree, which is the next change to the slice's
+tree. No ECO was run on this database.
+
+``runs/slice_route10_final.png`` pictures the routed slice.
