@@ -278,8 +278,10 @@ The six macros stand in a row along the north edge in the order A0 (mirrored
 MY), B0, M0 over M1, A1 (MY), B1. The pins of every fakeram are on its left
 edge on M4, so the pins of A0 and B0 face one channel, those of A1 and B1
 another, and the member column faces a centre channel. The fold, which is
-wire-bound, sits in the centre channel and the south strip next to the pick
-shadow. The version array and the lookup pipeline sit in the south strip near
+wire-bound, sits in the south strip next to the pick shadow. Placement is
+kept out of the centre channel, because with the fold there 1,720 nets
+crossed the channel's mouth and overflowed it, against 15 from the member
+SRAMs (run slice-route-9). The version array and the lookup pipeline sit in the south strip near
 the pins. Signal pins are on the south edge on M5, facing the top's spine.
 The slice routes on M1 to M6, with its supply pins on M6.
 
