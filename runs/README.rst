@@ -344,6 +344,30 @@ not give.
      - -
      - -
      - ``top_cts.rst``
+   * - slice-route-10
+     - ``mtr_slice``
+     - 1cfe0f5, centre channel kept free (commit 1537887)
+     - GDS and views; full ``signoff`` run
+     - -85.85 (signoff, SS); +0.1 after the global route's repair
+     - -1,798 (signoff)
+     - -10.2 (signoff, FF); 286 hold buffers
+     - 0 (24 extra iterations)
+     - 1 (M4 spacing at the member SRAMs)
+     - 3,299 (25,959 instances)
+     - ``slice_route.rst``, ``signoff_slice.rst``
+   * - top-route-8
+     - ``mtr_top``
+     - 7d2d01e, slices by the views of slice-route-10's repaired global
+       route, 8 threads
+     - detailed route (see the record for how far)
+     - -115.1 after the global route's repair (mask gates' enables);
+       -110.6 after the tree (shift path ``scan_in[2]`` of slice 2)
+     - -926.3
+     - +9.4 (2,676 hold buffers, 6.93% of cell area)
+     - 0
+     - 14,332 after the first iteration
+     - 2,814 (clock-tree database)
+     - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each

@@ -289,3 +289,42 @@ legalization now takes the reach of the tree stage
 
 TNS -234.2 ps, hold +12.3 ps, no overflow. The mask gates' enables went from
 -84.7 ps to -6.9 ps.
+
+top-route-8
+-----------
+
+Commit 7d2d01e from synthesis on 8 threads, with the slices by the views of
+slice-route-10's repaired global route (register insertion 352.6 ps at SS).
+In those views a slice's ``scan_in[2]`` has a setup of -260 ps, against
++304 ps in the views of slice-route-9's clock tree.
+
+After the tree, setup was -110.6 ps on ``g_slice[2].u_slice/scan_in[2]``
+(11 endpoints left), and 2,676 hold buffers (6.93% of the cell area) took
+hold to +5.0 ps. The global route had no overflow (9.37% of M2 to M7 in
+use), and its repair left::
+
+   u_reach_intake.g_mask[2].u_mask_gate.u_icg/ENA   1246.91  1362.03  -115.12 (VIOLATED)
+   u_reach_intake.g_mask[3].u_mask_gate.u_icg/ENA   1247.04  1361.93  -114.89 (VIOLATED)
+
+TNS -926.3 ps, hold +9.4 ps. The eight mask gates took their clock at
+452.8 ps against a register mean of 624.2 ps, and the enable reaches all
+eight through a buffer with 78 ps of wire. In top-route-7 the same gates had
+missed by 6.9 ps, so the enable's margin depends on how the tree falls.
+Registers with an enable, in place of the gates, would take the clock at the
+mean. That is an RTL change, and it was not made in this run.
+
+``make check-targets-top`` on the clock-tree database: SLVT 0.7%, hold
+buffers 6.93%, keep-out and plain channels empty, pin edges pass, clock
+transition 260.0 ps at ``cfg_clk_root_buffer/A`` (the wire from the north
+``cfg_clk`` pin to its root buffer). ``make clock-report-top`` on the same
+database: ``core_clk`` skew 80.0 ps at SS and 53.7 ps at FF, SRAMs 51.2 ps
+early at FF (at least 45 ps), ``cfg_clk`` skew 449.4 ps at SS.
+``make scan-shift-top SCAN_STAGE=place`` passed every chain (nine chains, no
+mismatch).
+
+The detailed route first stopped with ``DRT-0155``: the global router had
+added an M8 guide at two south pins on M7 (``reach_mask[3]``,
+``link_up[11]``). ``flow/mtr_top/grt_restore.tcl`` now drops guides on M8,
+and the detailed route was started again from the global route's database
+with the two guides removed. Its first iteration ended with 14,332
+violations after 28 minutes.
