@@ -156,13 +156,15 @@ module mtr_reach_intake (
     end
   end
 
-  // Gate the mask copy in eight groups
-  // One gate for all 128 registers was clocked 230 ps ahead of them by its
-  // own subtree, which the enable from reach_valid could not meet.
+  // Gate the mask copy in eight groups, open while ready
+  // The gates take their clock ahead of the registers, and an enable from
+  // reach_valid missed its gating check by up to 115 ps. The registered
+  // ready opens them in every idle cycle instead, so the copy holds the
+  // accepted mask from the accepting edge until the intake is ready again.
   for (genvar group = 0; group < 8; group++) begin : g_mask
     mtr_clock_gate u_mask_gate (
       .clk      (clk),
-      .enable   (accept),
+      .enable   (ready_q),
       .scan_en  (scan_en),
       .gated_clk(mask_clk[group])
     );
