@@ -119,6 +119,8 @@ accepted in cycle ``c`` is on ``lk_rsp_valid[p]`` and ``lk_rsp_links[p]`` in
 cycle ``c + 7``. Each port's responses come back in request order and carry no
 tag. ``lk_rsp_valid`` is high for exactly one cycle per accepted request, and
 ``lk_rsp_links`` of a port holds its last value while ``lk_rsp_valid`` is low.
+During a core reset ``lk_rsp_links`` is not defined: it can show the sets of
+lookups that the reset drops.
 
 Each port has a two-entry skid buffer, so ``lk_req_ready`` is a register
 output. A port holds one cycle of ``lk_req_ready`` low only when its buffer is
