@@ -365,8 +365,21 @@ not give.
      - -926.3
      - +9.4 (2,676 hold buffers, 6.93% of cell area)
      - 0
-     - 14,332 after the first iteration
+     - 14,332 and 5,135 after the first two iterations (stopped)
      - 2,814 (clock-tree database)
+     - ``top_cts.rst``
+   * - top-route-9
+     - ``mtr_top``
+     - 099935f (mask gates opened by the registered ready), slices by
+       slice-route-10's routed views
+     - global route and its repair
+     - -204.3 (shift path ``scan_in[2]`` of slice 1 from a north pin);
+       +4.8 on every other endpoint
+     - -252.2
+     - +17.8 (2,562 hold buffers)
+     - 0
+     - -
+     - -
      - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.

@@ -328,3 +328,39 @@ added an M8 guide at two south pins on M7 (``reach_mask[3]``,
 and the detailed route was started again from the global route's database
 with the two guides removed. Its first iteration ended with 14,332
 violations after 28 minutes.
+
+Its second iteration ended with 5,135 violations after a further 45
+minutes, and the run was stopped there at the end of this pass: its RTL had
+meanwhile changed (commit 099935f), so its layout could not have passed
+equivalence.
+
+top-route-9
+-----------
+
+Commit 099935f (mask gates opened by the registered ready) from synthesis
+on 4 threads, in a work folder of its own, with the slices by the views of
+slice-route-10's routed database (register insertion 346.3 ps at SS). Clock
+gates placed: 82. After the tree, setup was -455.7 ps on
+``g_slice[1].u_slice/scan_in[2]`` with 2 endpoints left, and 2,493 hold
+buffers took hold to +1.2 ps. The global route had no overflow (9.29% in
+use). After its repair::
+
+   g_slice[1].u_slice/scan_in[2]                          1279.77  1484.11  -204.34 (VIOLATED)
+   g_slice[2].u_slice/scan_in[2]                          1254.55  1302.43   -47.88 (VIOLATED)
+   u_rsp_xbar.g_port[1].u_links_gate.u_icg/ENA            1190.20  1185.43     4.77 (MET)
+
+TNS -252.2 ps, hold +17.8 ps. The mask gates no longer appear. Only two
+shift paths miss, each from a north scan pin straight into a slice's chain::
+
+   355.6  916.2 v input external delay
+    57.1  973.3 v scan_in[3] (in)
+    40.1 1013.4 v wire15468/Y (BUFx16f_ASAP7_75t_SL)
+   ...      eight repeaters of 40 to 76 ps each
+    66.0 1476.8 v wire15352/Y (BUFx12f_ASAP7_75t_SL)
+     7.3 1484.1 v g_slice[1].u_slice/scan_in[2] (mtr_slice)
+
+The core chains' scan ports are timed in ``func`` at 40% of the period, and
+the wire from the north edge to a slice's pin in the spine is some 530 ps
+long with its repeaters. Either the chain order at the north pins or the
+functional budget of these ports has to change. The run stopped at its
+global route.
