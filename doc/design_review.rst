@@ -92,7 +92,8 @@ misses of the layout and timing checks are in ``signoff/pending``.
        straps sized from the 2% share at 5.6 W/mm2.
      - ``signoff`` ir on the routed top, fed at the bump pads of
        ``scripts/ir_sources.tcl``, and ``check ir_*`` of
-       ``make check-targets-top`` (not run yet: no routed top)
+       ``make check-targets-top``; the slice's own drop is 0.22%
+       (slice-route-10), the top's is not measured yet (no routed top)
    * - DR-10
      - medium
      - A 50 ps early SRAM clock built from tree buffers shrinks to about
@@ -100,8 +101,9 @@ misses of the layout and timing checks are in ``signoff/pending``.
      - An early arrival of at least 45 ps at FF, with registers driving the
        SRAM pins directly. Rev A reports FF hold on SRAM pins at 10 ps too.
      - ``make clock-report-slice`` and ``-top``: SRAM clock lead at FF
-       against 45 ps, and FF hold on every SRAM pin at 10 ps of uncertainty
-       (see ``runs/slice_cts.rst`` and the README for the figures)
+       against 45 ps, and FF hold on every SRAM pin at 10 ps of uncertainty:
+       slice 54.4 ps and +39.4 ps (slice-route-10, routed), top 51.2 ps and
+       +33.3 ps (top-route-8, clock tree); both pass
    * - R2-1
      - high
      - A sweep extend sent to a slice that has already finished its lap is
