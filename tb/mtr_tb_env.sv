@@ -1827,12 +1827,7 @@ package mtr_tb_env_pkg;
 
       // Hold back the bank A writes of every slice in a repair that moves every pick, with commits behind them
       note("sweep writes held back in every slice, commits queued behind them");
-      lk_groups.delete();
-      for (int slice = 0; slice < SLICES; slice++) lk_groups.push_back(sram_group[slice][0]);
-      lk_by_port = 1'b1;
-      lk_mode = LK_GROUPS;
-      lk_ports = 4'hF;
-      core_wait(10);
+      hammer_bank_a(sram_group);
       picked = '0;
       for (int d = 0; d < DESTS; d++) if (model.reachable[d]) picked |= onehot(model.pick[d]);
       set_links(link_up_cmd & ~picked);
@@ -1889,6 +1884,16 @@ package mtr_tb_env_pkg;
     endtask
 
     // Commit a group's high half over the zero low half staged in its slice
+    // Look up bank A of one group in every slice on all four ports
+    task automatic hammer_bank_a(input int sram_group[SLICES][4]);
+      lk_groups.delete();
+      for (int slice = 0; slice < SLICES; slice++) lk_groups.push_back(sram_group[slice][0]);
+      lk_by_port = 1'b1;
+      lk_mode = LK_GROUPS;
+      lk_ports = 4'hF;
+      core_wait(10);
+    endtask
+
     task automatic commit_high(input int group, input logic [63:0] bitmap);
       note_member(group, bitmap);
       reg_write_word(member_addr(group, 1), bitmap[63:32]);
@@ -1973,12 +1978,7 @@ package mtr_tb_env_pkg;
 
       // Hammer bank A of the even rows in every slice, and move the destination
       note("commits behind sweep writes held back by lookups");
-      lk_groups.delete();
-      for (int slice = 0; slice < SLICES; slice++) lk_groups.push_back(sram_group[slice][0]);
-      lk_by_port = 1'b1;
-      lk_mode = LK_GROUPS;
-      lk_ports = 4'hF;
-      core_wait(10);
+      hammer_bank_a(sram_group);
       move_by_message(dest, 0);
       moved = cycle;
       for (int slice = 0; slice < SLICES; slice++) committed[slice] = 1'b0;
