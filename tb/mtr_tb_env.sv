@@ -1010,10 +1010,7 @@ package mtr_tb_env_pkg;
       end
       bitmap[31:0] = model.staged_low[slice_of(group)];
       if (bitmap == '0) bitmap[pick_range(32, 59)] = 1'b1;
-      note_member(group, bitmap);
-      reg_write_word(member_addr(group, 1), bitmap[63:32]);
-      model.write_member(group, 1, bitmap[63:32]);
-      settle_group(group);
+      commit_high(group, bitmap);
     endtask
 
     // Reset everything, load masks and members, check every group
@@ -1883,7 +1880,6 @@ package mtr_tb_env_pkg;
       sweep_against_access(sram_group);
     endtask
 
-    // Commit a group's high half over the zero low half staged in its slice
     // Look up bank A of one group in every slice on all four ports
     task automatic hammer_bank_a(input int sram_group[SLICES][4]);
       lk_groups.delete();
@@ -1894,6 +1890,7 @@ package mtr_tb_env_pkg;
       core_wait(10);
     endtask
 
+    // Commit a group's high half over the low half staged in its slice
     task automatic commit_high(input int group, input logic [63:0] bitmap);
       note_member(group, bitmap);
       reg_write_word(member_addr(group, 1), bitmap[63:32]);
