@@ -364,9 +364,11 @@ Test
 ~~~~
 
 Full scan uses mux-D flip-flops, stitched after placement. The slice has four
-chains. The top has nine: each of chains 0 to 7 runs through two slice chains
-and a segment of the top's core registers, and chain 8 holds the ``cfg_clk``
-registers, so no chain mixes clock domains. No chain ends on a synchronizer's
+chains. The top has nine: each of chains 0 to 7 starts on one of the
+register port's read data flip-flops below the north pins, so that no scan
+input is wired straight to a slice across the north slice row, and runs on
+through two slice chains and a segment of the top's core registers; chain 8
+holds the ``cfg_clk`` registers, so no chain mixes clock domains. No chain ends on a synchronizer's
 first stage, and the reset synchronizers are left out of the chains. Clock
 gates are ``ICGx1_ASAP7_75t_R`` behind ``mtr_clock_gate``, with the test enable
 on ``scan_en``. SRAM enables are forced off when ``test_mode`` is high. In the

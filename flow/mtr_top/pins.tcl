@@ -95,6 +95,23 @@ foreach x [$track_grid getGridX] {
     lappend tracks $x
   }
 }
+# Put cfg_clk on the easternmost free track, past the north-east slice
+# Over the slice its wire ran 148 um on M7 down to the root buffer in the
+# spine, and the buffer's input slewed 260 ps in top-route-8. Past the slice's
+# row halo (1.08 um, MACRO_ROWS_HALO_X, which this step does not see) the
+# buffer can sit right under the pin.
+set slice_east 0.0
+foreach inst [instances_of mtr_slice] {
+  set slice_east [expr {max($slice_east, [to_microns [[$inst getBBox] xMax]])}]
+}
+set clock_track [lindex $tracks end]
+if {$clock_track < $slice_east + 1.08 + 0.4} {
+  error "pins: no free M7 track east of the slices for cfg_clk (last at $clock_track um)"
+}
+place_pin -pin_name cfg_clk -layer M7 -location [list $clock_track [to_microns [$die yMax]]] -pin_size {0.032 0.069} -force_to_die_boundary
+set tracks [lrange $tracks 0 end-1]
+set north [lsearch -all -inline -not -exact $north cfg_clk]
+
 if {[llength $tracks] < [llength $north]} {
   error "pins: [llength $tracks] free M7 tracks for [llength $north] north pins"
 }
