@@ -9,7 +9,7 @@ SLICE_RESULTS = build/mtr_slice/results/asap7/mtr_slice/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_top/config.mk WORK_HOME=$(CURDIR)/build/mtr_top
 TOP_RESULTS = build/mtr_top/results/asap7/mtr_top/base
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-views \
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-eco slice-views \
         top-synth top-floorplan top-place top-cts top-route top-final flow-check top-check
 
 # Repair slice
@@ -36,6 +36,13 @@ slice-route: slice-cts
 
 slice-final: slice-route
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
+
+# ECO rounds on the routed slice, outside make signoff: they write
+# 5_2_route_eco.odb beside the route's database (runs/slice_route.rst)
+slice-eco:
+	test -f $(SLICE_RESULTS)/5_2_route.odb || { echo "slice-eco: no routed slice database"; exit 1; }
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/mtr_slice/eco_run.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_eco run
 
 # Abstract and timing views of the slice for the top
 # Each corner is written in a session of its own. They come from the routed

@@ -421,6 +421,56 @@ gates' outputs carry the worst clock slews (211.4 ps at SS on
 ``clkbuf_0_u_sweep.g_slot[0].data_clk/A``, ``make check-targets-slice``),
 because one ``ICGx1`` drives each slot's whole subtree. Both point at the
 clock gates' place in the tree, which is the next change to the slice's
-tree. No ECO was run on this database.
+tree. No ECO was run on this database in that pass; the next section
+records the one that followed.
 
 ``runs/slice_route10_final.png`` pictures the routed slice.
+
+slice-eco-1, repair on the routed wires
+---------------------------------------
+
+``flow/mtr_slice/eco.tcl`` (with ``flow/common/eco.tcl``), written to be
+sourced by the flow's ``POST_DETAIL_ROUTE_TCL``, was run on slice-route-10's
+``5_2_route.odb`` in a session of its own, on 4 threads, loaded as the
+flow's detailed-route step loads it.
+
+The diagnosis read on the routed SPEF (``make clock-report-slice``-style
+queries at SS) corrected the one above. The slot trees are not early on
+average: slot 1's 129 registers took their clock 21 ps ahead of the mean of
+all registers (335.7 against 356.9 ps), slot 0's 9 ps after it. Their spread
+is the fault. The slot gates stood 37 and 45 um from the one buffer that
+each drives, and leaf nets of their trees spanned up to 44 x 46 um for four
+registers, so clock pins slewed up to 165 ps at SS and the early leaves
+clocked as soon as 275 ps. The other seven gates also stood 12 to 17 um from
+their buffers.
+
+The first attempt extracted the wires in the session that then routed
+again: the detailed router found 1,033,001 violations within half of its
+first pass. A plain second detailed route of the same database found 31 at
+the same point, and one after ``extract_parasitics`` found 1,034,982, so
+``flow/common/eco_extract.tcl`` now extracts in a session of its own and the
+round reads its SPEF for each corner.
+
+Each round locks every placed cell, makes its edits, releases and legalizes
+the resized and new cells, destroys the wires of every net whose pins
+changed or moved, routes those again globally (incremental) and in detail.
+
+- Round ``clock``: each clock gate moves next to the buffer that it drives
+  (8 gates), and each register clock pin over 55 ps at SS moves to the leaf
+  of its own tree whose buffer is at least 5 um nearer (48 pins). 38 nets
+  were routed again; the detailed route went from 596 violations after its
+  first pass to one after its seventh.
+- Round ``timing``: ``repair_design`` (223 slew misses, 188 buffers),
+  ``repair_timing -setup`` with 5 ps of margin (144 endpoints; 802 cells
+  resized, 680 of them to a faster threshold voltage) and ``-hold`` with
+  5 ps (36 endpoints, 20 buffers). 1,962 nets were routed again.
+
+The detailed route of round ``timing`` did not converge in the time it had.
+It went from 42,324 violations after its first pass to 17,150 after its
+second, about 20 minutes a pass on 4 threads: the new and moved cells land on
+wires that the round keeps, so the route is close to a full one again. The
+machine that ran it was replaced during the third pass, so the round wrote
+no database, and neither round's timing on the routed wires was measured.
+``POST_DETAIL_ROUTE_TCL`` is therefore not set in the slice's flow settings:
+the scripts stay in the tree, and ``make slice-eco`` runs them on a copy of
+the routed database, outside ``make signoff``.
