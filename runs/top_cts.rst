@@ -364,3 +364,36 @@ the wire from the north edge to a slice's pin in the spine is some 530 ps
 long with its repeaters. Either the chain order at the north pins or the
 functional budget of these ports has to change. The run stopped at its
 global route.
+
+top-route-10
+------------
+
+Commit 678ced4 (RTL as top-route-9), from top-route-9's floorplan on 8
+threads, in a work folder of its own, slices by slice-route-10's routed
+views. Two changes:
+
+- ``flow/mtr_top/scan_chains.tcl``: a first try split each core chain's top
+  segment, taking its first half between the scan pin and the slice. Its
+  first flop came from the chain's own band, up to 200 um west of the north
+  pins, and the global route's repair ended at -145.0 ps on
+  ``u_req_xbar.g_slice[1].valid_q/SI`` from ``scan_in[0]`` through eight
+  ``BUFx16f`` repeaters. That run was stopped in its detailed route. Each
+  chain now starts instead on one of the register port's read data flops
+  (``u_regs.rdata``), which the read crossing holds below the north pins,
+  feeds the slice's chain input from it over a full cycle, and keeps its top
+  segment after the two slice chains.
+- ``flow/mtr_top/pins.tcl``: ``cfg_clk`` takes the free M7 track past the
+  north-east slice (366.8 um). Its root buffer was still legalized in the
+  spine below (366.8, 198.5 um), so the wire to it stays some 148 um long:
+  165.4 ps of slew at its input at SS on global-route estimates.
+
+Placement took 7 minutes and the tree 4, with 2,562 hold buffers. The
+global route ended without overflow (9.46% in use) and its repair met
+setup (worst +0.01 ps, TNS 0) and hold (no violation), with 105 slew misses
+left on its estimates.
+
+Its detailed route ended its first iteration with 14,680 violations after
+29 minutes and its second with 6,422 after about 50 more. The machine that
+ran it was replaced during the third iteration (some 5,736 violations at 90%
+of it), which ended every run, so top-route-10 left no routed database; the
+flow writes ``5_2_route.odb`` only when the detailed route ends.
