@@ -381,6 +381,32 @@ not give.
      - -
      - -
      - ``top_cts.rst``
+   * - slice-eco-1
+     - ``mtr_slice``
+     - 1cfe0f5, the rounds of ``flow/mtr_slice/eco.tcl`` on slice-route-10's
+       routed database, 4 threads
+     - round ``timing``'s detailed route (ended by the machine's
+       replacement)
+     - -
+     - -
+     - -
+     - -
+     - 1 after round ``clock``; 17,150 after round ``timing``'s second
+       pass
+     - -
+     - ``slice_route.rst``
+   * - top-route-10
+     - ``mtr_top``
+     - 099935f, flow of commit 678ced4 (chains start on register-port read
+       flops), slices by slice-route-10's routed views, 8 threads
+     - detailed route (ended by the machine's replacement)
+     - +0.01 after the global route's repair
+     - 0
+     - no violation (2,562 hold buffers)
+     - 0
+     - 14,680 and 6,422 after the first two iterations
+     - -
+     - ``top_cts.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each
