@@ -129,3 +129,21 @@ Full run on the routed slice
 The setup misses, the slews and the clock-pin slews come from the clock
 gates' place in the tree (``slice_route.rst``). The hold misses at FF are
 two port paths of 10 ps or less.
+
+Full run on slice-route-11
+--------------------------
+
+``signoff run signoff/mtr_slice.toml -j 7 --record`` (signoff 1.6d, no
+``--only``) on slice-route-11, the same build as slice-route-10 made again
+on a new machine from commit 678ced4, in 14 minutes::
+
+   SIGNOFF OPEN mtr_slice (not signed off): 23 passed; open: routing, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   goals, faults, record
+
+Every figure of the table above came out the same, and each open check is
+one of the rows of ``signoff/pending``. ``gatesim`` now passes (18 of 18
+items) with no pending row, the final netlist's item among them. ``make
+check-targets-slice`` failed on utilization (15.0%) and clock-net
+transition (211.4 ps), and ``make clock-report-slice`` passed (SRAM clock
+lead 54.4 ps at FF, hold on the SRAM pins +39.4 ps).

@@ -474,3 +474,23 @@ no database, and neither round's timing on the routed wires was measured.
 ``POST_DETAIL_ROUTE_TCL`` is therefore not set in the slice's flow settings:
 the scripts stay in the tree, and ``make slice-eco`` runs them on a copy of
 the routed database, outside ``make signoff``.
+
+slice-route-11, the same build on a new machine
+-----------------------------------------------
+
+Commit 678ced4 (slice RTL of commit 1cfe0f5, slice flow as slice-route-10),
+``make slice-final`` and ``make slice-views`` from an empty build folder on
+7 threads, after the machine had been replaced. Synthesis took 1 minute,
+placement 5, the tree 4, the global route and its repair 16 and the detailed
+route 2 h 14 min::
+
+   iteration    0      1      2      3     4     5     ...  13   16   27   32 to 54
+   violations   29,738 17,252 16,390 4,590 2,555 1,490 ... 43   9    3    1
+
+It reproduced slice-route-10: the same counts at every iteration that
+slice-route-10's record gives, the last iteration the 54th instead of the
+59th, the same last M4 spacing marker at (96.51, 102.72) um, and
+the same final report, setup -85.85 ps at SS with TNS -1,797.81 ps. Its
+abstract is the same as the one written from the clock-tree database, and
+its registers' mean clock insertion at SS is 346.3 ps (352.7 ps on the
+clock-tree database's estimates).
