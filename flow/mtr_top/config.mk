@@ -69,6 +69,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_layers.tcl
 # the route ended 30 iterations with 8 overflow, all on one register-port net.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_restore.tcl
+# The detailed route ends after its second iteration (0 and 1), markers and
+# all, so that a pass reaches GDS and sign-off: run top-route-11 went from
+# 13,864 violations to 3,164 in four iterations and 3 h 10 min on 8 threads
+# and was still far from converging (runs/top_cts.rst). Set it empty to
+# route to convergence.
+export DETAILED_ROUTE_END_ITERATION ?= 1
 
 # The slice's layout is merged into the top's GDS. The fakerams have no
 # layout of their own in the kit, so their cells stay empty.
