@@ -407,6 +407,43 @@ not give.
      - 14,680 and 6,422 after the first two iterations
      - -
      - ``top_cts.rst``
+   * - slice-route-11
+     - ``mtr_slice``
+     - 1cfe0f5, flow of commit 678ced4 (as slice-route-10), new machine, 7
+       threads
+     - GDS and views; full ``signoff`` run
+     - -85.85 (signoff, SS), as slice-route-10
+     - -1,798 (signoff)
+     - -10.2 (signoff, FF)
+     - 0
+     - 1 (the same M4 spacing marker)
+     - 3,299 (25,959 instances)
+     - ``slice_route.rst``, ``signoff_slice.rst``
+   * - top-route-11
+     - ``mtr_top``
+     - 099935f, flow of commit 678ced4, slices by slice-route-11's
+       clock-tree views, 8 threads
+     - detailed route, stopped after four iterations
+     - -19.1 after the global route's repair (output ``reach_ready``)
+     - -19.1
+     - +5.1 (1,992 + 44 hold buffers)
+     - 0
+     - 13,864, 6,002, 5,250 and 3,164 after the first four iterations
+     - -
+     - ``top_cts.rst``
+   * - top-route-11, two iterations
+     - ``mtr_top``
+     - the same global route, detailed route ended after two iterations
+       (commit 06de43d), 7 threads
+     - GDS; full ``signoff`` run
+     - setup met at every corner (signoff); +11.89 in the flow's final
+       report
+     - 0 (signoff)
+     - -23.8 (signoff, FF)
+     - 0
+     - 6,002 after the route; 5,053 in ``signoff``'s routing check
+     - 2,797.6 (signoff's cell area, the slices not counted)
+     - ``top_cts.rst``, ``signoff_top.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``signoff.csv`` is generated: ``signoff run ... --record`` writes each

@@ -83,3 +83,77 @@ zeros, from ones and from a random state (27 runs, all pass).
 ``signoff run ... --only bench,gatesim`` then passed 9 of 10 items: every run
 on the synthesized netlist, from all four starts. The final netlist's item
 cannot run until there is a ``6_final.odb``.
+
+Full run on top-route-11
+------------------------
+
+``signoff run signoff/mtr_top.toml -j 12 --record`` (signoff 1.6d, no
+``--only``) on top-route-11, whose detailed route ended after two
+iterations with 6,002 markers (``top_cts.rst``), with the slices by
+slice-route-11's routed views, in 27 minutes::
+
+   SIGNOFF FAIL mtr_top (not signed off): 17 passed; failed: gatesim, equiv,
+   rtl, crossings, routing, ir, drc, lvs, slack, clocks, electrical; open:
+   levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup met in both modes at every corner; hold -23.8 ps at FF and
+       -10.8 ps at TT on ``g_slice[2].u_slice/scan_out[3]`` to
+       ``u_select.g_entry[61].entry_start_q[5]/SI`` (4 of 7,010 endpoints
+       at FF), output hold -1.9 ps at FF on ``reg_ack``
+   * - electrical
+     - 271 pins over the 150 ps slew limit at SS (125 at TT, 117 at FF),
+       worst the output ``scan_out[8]`` (714.0 ps) and ``lk_rsp_links[416]``
+       (415.4 ps)
+   * - clocks
+     - port-register skew 45.7 ps at SS against 44.45 ps (6 of 897 port
+       registers, earliest ``u_reach_intake.state_q[3]``)
+   * - ir
+     - static drop 2.73% on VDD (19.1 mV) and 3.51% on VSS (24.6 mV) against
+       2%, both worst on a north slice
+   * - routing, drc, lvs
+     - 5,053 markers in 36 of 40 rule items; 16 of 19 deck rules fail on the
+       301 of 1,505 windows sampled; 144 shorts, VDD to VSS among them: the
+       unfinished route
+   * - crossings
+     - 91 crossings with no ``[[crossing]]`` entry: the register port's
+       handshake, the two reset pins and the core reset brought to
+       ``cfg_clk``, and the held request and read data
+   * - equiv, rtl
+     - 8 of 744 slice inputs (``g_slice[*].u_slice/scan_in[0]`` and ``[2]``)
+       differ, rewired by the stitching; ``rtl`` also left
+       ``u_reach_intake.ready_q`` unmatched beside three recoded state
+       registers
+   * - gatesim
+     - every run passes on both netlists; the item fails only because the
+       pending row for the final netlist is no longer needed
+   * - levels
+     - open: the slice's own run is OPEN
+   * - bench, coverage, mutants, design, structure, placement, macros, grid,
+       power, corners, parasitics, sdc, constrained, exceptions, goals
+     - pass; power 293.5 mW
+
+Three of the failures were the configuration's, not the layout's:
+
+- ``signoff/mtr_top.toml`` now lists the six crossings of the register port
+  (commit after 06de43d). ``--only crossings`` then passed 8 of 8 items.
+- The slices' scan inputs are held at 0 in the functional comparison, as a
+  slice reads none with ``scan_en`` at 0 (the slice's own ``equiv`` proves
+  it). ``--only equiv`` then passed 6 of 6 items and ``--only rtl`` 6 of 6,
+  ``u_reach_intake.ready_q`` matched.
+- The pending row of ``gatesim`` is removed, and each failing check of the
+  layout has its row in ``signoff/pending``.
+
+The full run was then made again with those changes, on the same layout
+(``signoff run signoff/mtr_top.toml -j 12 --record``)::
+
+   SIGNOFF OPEN mtr_top (not signed off): 21 passed; open: routing, ir, drc,
+   lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+Every open check is a row of ``signoff/pending``.

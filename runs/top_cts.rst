@@ -397,3 +397,49 @@ Its detailed route ended its first iteration with 14,680 violations after
 ran it was replaced during the third iteration (some 5,736 violations at 90%
 of it), which ended every run, so top-route-10 left no routed database; the
 flow writes ``5_2_route.odb`` only when the detailed route ends.
+
+top-route-11, to GDS
+--------------------
+
+Commit 678ced4's flow (RTL of commit 099935f), from synthesis on a new
+machine, in a work folder of its own, on 8 threads. The slices were read by
+views of slice-route-11's clock-tree database, written while the slice's own
+route ran; its final abstract came out the same, and its registers' mean
+clock insertion at SS 346.3 ps against the 352.7 ps that the top's tree was
+built to. Synthesis and the floorplan took under a minute each, global
+placement 4 minutes, the tree 2 (1,992 hold buffers, setup +0.4 ps after
+its repair) and the global route with its repair 10: no overflow (9.24% of
+M2 to M7 in use), 373 buffers on 360 slew misses, setup -19.1 ps on the
+output ``reach_ready`` alone, hold +5.1 ps.
+
+The detailed route, unbounded, went::
+
+   iteration    0       1      2      3
+   violations   13,864  6,002  5,250  3,164
+
+in 3 h 10 min, and was stopped: at that pace it could not end, and reach
+GDS and sign-off, within the session. The same global route was then
+routed again with ``DETAILED_ROUTE_END_ITERATION=1`` (iterations 0 and 1)
+on 7 threads, which the top's flow settings now carry (commit 06de43d): 73
+minutes, the same 13,864 and 6,002 violations as the 8-thread run, no
+antenna violation.
+
+Of the 6,002 markers 5,745 lie in the spine between the slice rows, 250 in
+the east column and 5 over the slices; 2,389 are end-of-line keep-outs,
+1,489 metal spacings and 1,050 shorts, on M2 (2,132), M3 (1,866) and M4
+(1,139). They crowd at x 300 to 360 um, y 140 to 180 um (4,255 of them),
+where the nets that meet the markers are mostly the clock trees of
+``u_select``'s 64 destination clock gates (``u_select.g_entry[*].entry_clk``
+and their ``clknet_*`` branches, 2,083 net hits in that box) and the
+supplies. The 64 gates, each with a buffer tree for its 15 registers, stand
+together in that part of the spine. That is where the next change to the
+top's route lies.
+
+The final report first failed: its SPEF did not read back (``STA-1670``,
+``6_final.spef`` line 15139) on ``block_clock_g_slice\_1\__u_slice_clk``.
+``flow/common/block_clock.tcl`` maps the slice's brackets to underscores
+and leaves the database's escapes before them. ``flow/mtr_top/final_report.tcl``
+now drops each backslash that escapes no bracket (eight names) before the
+database, netlist and SPEF are written, and the final report then ran in
+4.5 minutes: setup +11.89 ps at its worst, TNS 0, by the clock-tree views;
+design area 102,325 um2 (69% by the flow's count, macros included).
