@@ -93,7 +93,8 @@ misses of the layout and timing checks are in ``signoff/pending``.
      - ``signoff`` ir on the routed top, fed at the bump pads of
        ``scripts/ir_sources.tcl``, and ``check ir_*`` of
        ``make check-targets-top``; the slice's own drop is 0.22%
-       (slice-route-10), the top's is not measured yet (no routed top)
+       (slice-route-10 and -11), the top's 3.51% on VSS and 2.73% on VDD
+       (top-route-11): a listed miss against the 2% share
    * - DR-10
      - medium
      - A 50 ps early SRAM clock built from tree buffers shrinks to about
@@ -102,8 +103,8 @@ misses of the layout and timing checks are in ``signoff/pending``.
        SRAM pins directly. Rev A reports FF hold on SRAM pins at 10 ps too.
      - ``make clock-report-slice`` and ``-top``: SRAM clock lead at FF
        against 45 ps, and FF hold on every SRAM pin at 10 ps of uncertainty:
-       slice 54.4 ps and +39.4 ps (slice-route-10, routed), top 51.2 ps and
-       +33.3 ps (top-route-8, clock tree); both pass
+       slice 54.4 ps and +39.4 ps (slice-route-10 and -11, routed), top
+       73.3 ps and +67.7 ps (top-route-11, routed); both pass
    * - R2-1
      - high
      - A sweep extend sent to a slice that has already finished its lap is

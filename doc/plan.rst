@@ -17,6 +17,11 @@ and budgets. What is seen at the ports and registers is in
 fakeram timing views or on cell counts before synthesis. Measured figures are
 in ``runs/`` with the run that gave each.
 
+RTL freeze: the RTL that this plan specifies is frozen at commit 099935f,
+after the first full pass took both levels to GDS and through a full
+``signoff`` run (slice-route-11 and top-route-11, ``runs/``). A later RTL
+change needs a reason from a report, a review or a failing test.
+
 Operation
 ---------
 
