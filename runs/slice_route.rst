@@ -494,3 +494,16 @@ the same final report, setup -85.85 ps at SS with TNS -1,797.81 ps. Its
 abstract is the same as the one written from the clock-tree database, and
 its registers' mean clock insertion at SS is 346.3 ps (352.7 ps on the
 clock-tree database's estimates).
+
+Round ``clock`` was then run alone on slice-route-11's routed database
+(identical to slice-route-10's), on 3 threads, and timed on its extracted
+wires: the same 8 gates and 48 clock pins moved, 38 nets routed again, one
+violation left after the detailed route's 64 iterations. Timing got worse:
+setup -101.19 ps at SS (against -85.85 ps) on the same path,
+``u_pick_shadow.links[1]`` to ``u_sweep.g_slot[1].data[55]``, TNS
+-4,916.0 ps (against -1,797.8 ps), and hold -28.98 ps on the scan path
+``u_sweep.g_slot[0].data[7]`` to ``u_sweep.g_slot[1].data[49]/SI``. Moving
+the gates beside their buffers shortened the slot trees and made the slot
+registers' clocks later still than the launching registers'. The round as
+written is therefore not the fix; the slot gates' place in the tree (their
+insertion delay against the rest of the tree) is.
