@@ -54,7 +54,7 @@ $(REVB_SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)
 revb-slice-views: revb-slice
 	$(MAKE) --no-print-directory $(REVB_VIEWS)/mtr_slice.lef
 
-$(REVB_VIEWS)/mtr_slice.lef: $(REVB_SLICE_RESULTS)/6_final.gds eco/views.tcl flow/mtr_slice/views.tcl eco/mtr_slice_revb.sdc
+$(REVB_VIEWS)/mtr_slice.lef: $(REVB_SLICE_RESULTS)/6_final.gds eco/views.tcl flow/mtr_slice/views.tcl flow/mtr_slice/view_writer.tcl eco/mtr_slice_revb.sdc
 	for corner in SS TT FF; do \
 	  $(REVB_SLICE_FLOW) VIEW_CORNER=$$corner VIEW_STAGE=6_final REVB_VIEWS=$(abspath $(REVB_VIEWS)) \
 	    RUN_SCRIPT=$(CURDIR)/eco/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \

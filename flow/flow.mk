@@ -56,7 +56,7 @@ SLICE_VIEW_SOURCE = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-final,slice
 slice-views: $(SLICE_VIEW_SOURCE)
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)/mtr_slice.lef
 
-$(SLICE_VIEWS)/mtr_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/mtr_slice/views.tcl constraints/mtr_slice.sdc
+$(SLICE_VIEWS)/mtr_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/mtr_slice/views.tcl flow/mtr_slice/view_writer.tcl constraints/mtr_slice.sdc
 	for corner in SS TT FF; do \
 	  $(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" VIEW_CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/mtr_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \

@@ -28,26 +28,8 @@ if {[string first set_driving_cell $constraints] >= 0} {
   error "handoff: $::env(HANDOFF_SDC_SOURCE) sets a driving cell in the block view ($written)"
 }
 
-# Write the timing model and, once, the abstract
+# Write the timing model and, at SS, the abstract and the clock insertion
+source [file dirname [info script]]/../flow/mtr_slice/view_writer.tcl
 set views $::env(HANDOFF_VIEWS)
-write_timing_model -library_name mtr_slice_$corner -cell_name mtr_slice $views/mtr_slice_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/mtr_slice.lef
-}
-
-# Record the registers' mean clock insertion at SS
-if {$corner eq "SS"} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match DFF* $cell] || [string match SDF* $cell]} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  set handle [open $views/mtr_slice_insertion_ps w]
-  puts $handle [format "%.1f" [expr {$total / $count}]]
-  close $handle
-}
+write_slice_views $views $corner
 puts "handoff: slice views at $corner in $views"

@@ -21,28 +21,8 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-# Write the timing model and, once, the abstract
+# Write the timing model and, at SS, the abstract and the clock insertion
 set views $::env(MTR_ROOT)/build/mtr_slice/views
-file mkdir $views
-write_timing_model -library_name mtr_slice_$corner -cell_name mtr_slice $views/mtr_slice_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/mtr_slice.lef
-}
-
-# Record the registers' mean clock insertion at SS, which the top's clock
-# root is delayed to meet
-if {$corner eq "SS"} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match DFF* $cell] || [string match SDF* $cell]} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  set handle [open $views/mtr_slice_insertion_ps w]
-  puts $handle [format "%.1f" [expr {$total / $count}]]
-  close $handle
-}
+source $::env(MTR_FLOW)/mtr_slice/view_writer.tcl
+write_slice_views $views $corner
 puts "Slice views for $corner from $stage in $views"
