@@ -2,6 +2,13 @@
 
 FLOW_THREADS ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# From the clock tree on, the top may use the HB delay cells for hold, which
+# *xp* bars: every other xp cell stays barred, by name where its suffix is
+# shared with them. The top's input ports each needed about six BUFx2 of
+# hold, packed beside the pins (runs/top_floorplan.rst).
+TOP_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
+                SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
 
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_slice/config.mk WORK_HOME=$(CURDIR)/build/mtr_slice
@@ -38,12 +45,15 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
-# ECO rounds on the routed slice, outside make signoff: they write
-# 5_2_route_eco.odb beside the route's database (runs/slice_route.rst)
+# The slice's ECO runs in its detailed route's session (POST_DETAIL_ROUTE_TCL
+# in flow/mtr_slice/config.mk). make slice-eco runs the same rounds alone on
+# a database that the router wrote, ECO_INPUT, into ECO_OUTPUT beside it.
+ECO_INPUT ?= 5_2_route_drt.odb
+ECO_OUTPUT ?= 5_2_route_eco.odb
 slice-eco:
-	test -f $(SLICE_RESULTS)/5_2_route.odb || { echo "slice-eco: no routed slice database"; exit 1; }
+	test -f $(SLICE_RESULTS)/$(ECO_INPUT) || { echo "slice-eco: no $(ECO_INPUT) in $(SLICE_RESULTS)"; exit 1; }
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/mtr_slice/eco_run.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_eco run
+	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) RUN_LOG_NAME_STEM=5_2_route_eco run
 
 # Abstract and timing views of the slice for the top
 # Each corner is written in a session of its own. They come from the routed
@@ -74,13 +84,13 @@ top-place: top-floorplan
 	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
 
 top-cts: top-place
-	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" cts
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" cts
 
 top-route: top-cts
-	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" route
 
 top-final: top-route
-	$(TOP_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" finish
 
 # Floorplan and scan targets of the placed slice
 # The second run reads settings with known faults and must fail on them.

@@ -47,3 +47,14 @@ export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ECO on the routed database (flow/mtr_slice/eco.tcl)
+# It runs in the detailed route's session, after the router, so that
+# 5_2_route.odb holds the mended route.
+export POST_DETAIL_ROUTE_TCL = $(MTR_FLOW)/mtr_slice/eco.tcl
+# The clock nets' target sits under the 70 ps of the requirements, because
+# the nets that the ECO makes are timed on placement estimates.
+export ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+export ECO_CLOCK_SLEW ?= 50
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5

@@ -1,9 +1,12 @@
-# Slice ECO on a routed database, outside the flow (make slice-eco)
+# Slice ECO on a routed database, in a session of its own (make slice-eco)
 #
-# Loads the detailed route's database as the flow's route step does, runs
-# the rounds of eco.tcl and writes 5_2_route_eco.odb beside it. The flow's
-# own 5_2_route.odb is left as it is.
+# The flow runs eco.tcl as its POST_DETAIL_ROUTE_TCL, in the detailed
+# route's session. This script runs the same rounds on a database that the
+# router wrote, ECO_INPUT, loaded as the route step loads it, and writes
+# ECO_OUTPUT beside it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 source $::env(MTR_FLOW)/mtr_slice/eco.tcl
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+if {![info exists ::env(ECO_DRY_RUN)] || !$::env(ECO_DRY_RUN)} {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+}
