@@ -5,10 +5,17 @@ set ::clock_tree_built 1
 read_sdc $::env(MTR_SDC)
 estimate_parasitics -placement
 
+# Give the gates that drive their registers directly their registers back
+if {[llength $::gate_direct]} {
+  gate_direct_attach
+  estimate_parasitics -placement
+}
+
 # Order the chains by clock leaf, and clock the slices and SRAMs
 source $::env(MTR_FLOW)/common/query.tcl
 source $::env(MTR_FLOW)/common/scan_reorder.tcl
 source $::env(MTR_FLOW)/common/clock_hang.tcl
+gate_direct_balance
 if {[env_var_equals LEAF_BALANCE 1]} {
   source $::env(MTR_FLOW)/common/leaf_balance.tcl
 }

@@ -77,6 +77,14 @@ foreach port [$block getBTerms] {
 }
 global_connect
 
+# Let small clock gates drive their registers without a tree (gate_direct.tcl)
+source $::env(MTR_FLOW)/common/gate_direct.tcl
+if {[env_var_exists_and_non_empty GATE_DIRECT_MAX]} {
+  gate_direct_detach $::env(GATE_DIRECT_MAX)
+} else {
+  set ::gate_direct {}
+}
+
 # Take the SRAM clock pins off the clock net
 # The builder would give them a tree of their own, clocked far from the
 # registers. sram_clock.tcl hangs them early on the register tree instead.

@@ -58,6 +58,9 @@ export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 # The builder spread the top's registers over 245 ps at SS; each far clock
 # leaf is moved towards the mean after the tree (flow/common/leaf_balance.tcl).
 export LEAF_BALANCE = 1
+# Gates with at most this many registers drive them without a tree of their
+# own (flow/common/gate_direct.tcl): u_select's 64 and the intake's mask gates.
+export GATE_DIRECT_MAX = 24
 
 # Routing
 export MIN_ROUTING_LAYER = M2
