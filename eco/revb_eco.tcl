@@ -109,7 +109,8 @@ if {[llength $unrouted]} {
   error "eco: [llength $unrouted] nets have neither wires nor guides, first [lindex $unrouted 0]"
 }
 if {[env_var_equals REVB_DRY_RUN 1]} {
-  puts "eco: dry run, no detailed route and nothing written"
+  write_db $::env(RESULTS_DIR)/5_revb_dry.odb
+  puts "eco: dry run, no detailed route; the legalized database is 5_revb_dry.odb"
   exit
 }
 

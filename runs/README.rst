@@ -479,15 +479,41 @@ not give.
      - ``slice_floorplan.rst``
    * - slice-route-12
      - ``mtr_slice``
-     - a12ca7b, flow of commit ad3494c
-     - detailed route, 178 markers after 17 iterations, not ended
-     - +7.97 after the global route's repair
+     - a12ca7b, flow of commit ad3494c (5 threads to the global route, 8
+       for the detailed route)
+     - GDS; detailed route ended with no marker after 32 iterations
+       (6 h 02 min); full ``signoff`` run
+     - +7.97 after the global route's repair; -34.4 in ``signoff``
+     - -156.1 (final report)
+     - +6.05; -1.8 in ``signoff``
      - 0
-     - +6.05
-     - 0
-     - 27,599 after the first iteration
-     - 3,003.6 at global route (25,897 instances)
+     - 0 (27,599 after the first iteration)
+     - 2,934.8 final (23,539 instances)
      - ``slice_floorplan.rst``
+   * - slice-eco-2
+     - ``mtr_slice``
+     - slice-route-12's router database
+     - four ECO rounds; the flavour round kept, then GDS and a full
+       ``signoff`` run
+     - +16.4 (ECO's extraction)
+     - 0
+     - +5.0
+     - -
+     - 0 (no wire changed); the rounds with new cells stopped at 32,352
+       and 16,496 markers
+     - 2,934.8
+     - ``slice_route.rst``
+   * - revb-slice-dry-1
+     - ``mtr_slice``
+     - slice-eco-2's final database
+     - Rev B ECO up to legalization, no detailed route
+     - met (estimate)
+     - 0
+     - met (estimate, 10 ps uncertainty)
+     - -
+     - -
+     - -
+     - ``revb.rst``
    * - top-probe-1 to -4
      - ``mtr_top``
      - a12ca7b, slice views from a placed slice

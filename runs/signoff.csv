@@ -5,18 +5,18 @@ mtr_slice,bench_cycles,104487
 mtr_slice,bench_lookup_latency_cycles,7
 mtr_slice,bench_lookups_per_cycle,4
 mtr_slice,bench_repair_cycles,701
-mtr_slice,cell_area_um2,3298.52
-mtr_slice,core_area_um2,24492.9
-mtr_slice,die_area_um2,24648.3
+mtr_slice,cell_area_um2,2934.81
+mtr_slice,core_area_um2,12661.4
+mtr_slice,die_area_um2,12770.8
 mtr_slice,excepted_endpoints,0
 mtr_slice,exceptions,4
-mtr_slice,hold_slack_ns,-0.010235
+mtr_slice,hold_slack_ns,0.005002
 mtr_slice,period_ns,0.889
-mtr_slice,power_mw,69.0276
-mtr_slice,setup_slack_ns,-0.08585
-mtr_slice,synth_cells,20586
+mtr_slice,power_mw,68.805
+mtr_slice,setup_slack_ns,0.016428
+mtr_slice,synth_cells,21406
 mtr_slice,timed_endpoints,10552
-mtr_slice,wire_length_um,470457
+mtr_slice,wire_length_um,231423
 mtr_top,bench_activity_end_ns,80720.1
 mtr_top,bench_activity_start_ns,74891.9
 mtr_top,bench_cycles,104487

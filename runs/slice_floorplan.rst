@@ -270,7 +270,48 @@ threads and, for a while, the top's route) went::
    iteration   10   11   12   13   14   15   16
    markers     474  404  299  226  213  196  178
 
-in about 3 h 20 min, against 29,738, 17,252, 16,390, 4,590 and 2,555 in the
-first five iterations of slice-route-11. The later iterations took 8 to 10
-minutes each. It was still running when this pass closed, so the run left
-no routed database.
+against 29,738, 17,252, 16,390, 4,590 and 2,555 in the first five
+iterations of slice-route-11. It went on after the pass had closed::
+
+   iteration   17   18   19   20   21   22   23   24   25   26   27   28   29   30   31   32
+   markers     212  189  155  136  99   46   40   26   26   19   18   18   3    3    3    0
+
+and ended with no marker after its 32nd iteration, within the stock count,
+in 6 h 02 min (16 h 51 min of processor time). From the tenth iteration on,
+processor time was about equal to elapsed time: one worker held the last
+crowded tiles, which lay at x 60 to 80 um, y 0 to 30 um (222 of 474
+markers at iteration 10 in x 60 to 70, y 10 to 20), where the centre
+channel's member buses come down into the strip. The strip under the SRAM
+row holds the logic at 70 to 95% cell area per 10 x 10 um bin (from
+``6_final.odb``), which is what a 47% starting utilization over the core
+less the SRAMs and the blocked channels comes to.
+
+Reproduction. The run was made from a scratch worktree whose slice files
+equalled commit ad3494c's (as they equal this record's, but for comments).
+``make slice-cts FLOW_THREADS=5`` and the flow's ``5_1_grt`` on a clean
+clone of commit e54b22a gave a synthesized netlist identical to
+slice-route-12's but for source paths, and a global-route database whose
+instances, places and route guide (``route.guide``) are identical to
+slice-route-12's. The placed database (``3_5_place_dp.odb``) has the same
+checksum at 5 and at 8 threads. The detailed route was not run again.
+
+Its final database (``make slice-final`` steps on the routed database,
+``make slice-views``) was judged by ``signoff run signoff/mtr_slice.toml
+-j 4 --record`` (signoff 1.6d) in 12 minutes::
+
+   SIGNOFF FAIL mtr_slice (not signed off): 23 passed; failed: routing,
+   goals; open: slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+``routing`` and ``goals`` fail only because their pending rows no longer
+match anything: the 170 um slice's M4 marker is gone, and the die is
+12,770.8 um2 against the 13,000 um2 goal (``runs/signoff.csv``). ``drc``, ``lvs``, ``equiv``, ``rtl``,
+``ir``, ``gatesim``, ``bench`` and ``coverage`` pass on the new outline and
+the grouped fold. Open: setup -34.4 ps at SS into ``u_sweep.g_slot[0]``'s
+registers (9 of 5,107 endpoints), hold -1.8 ps at FF
+(``u_sweep.access_wdata_q[9]`` to ``u_sweep.op_wdata[9]``), 29 data pins over
+150 ps at SS (worst 273.8 ps), 14 clock pins over 60 ps at TT (88.8 ps, one
+leaf of slot 0's tree). ``make check-targets-slice`` failed on clock-net
+transition only (199.4 ps at SS at the input of the buffer that slot 1's
+gate drives) and passed utilization at 47.0% (61.5% at the end), SLVT 0.4%
+and hold buffers 0.76%. These are the ECO's inputs (``runs/slice_route.rst``).

@@ -507,3 +507,74 @@ the gates beside their buffers shortened the slot trees and made the slot
 registers' clocks later still than the launching registers'. The round as
 written is therefore not the fix; the slot gates' place in the tree (their
 insertion delay against the rest of the tree) is.
+
+slice-route-12's ECO (slice-eco-2)
+----------------------------------
+
+Input: slice-route-12's router database (``5_2_route_drt.odb``, the redrawn
+109.998 x 116.1 um slice, ``runs/slice_floorplan.rst``), timed on its own
+extraction. Its sign-off run left setup -34.4 ps at SS into
+``u_sweep.g_slot[0]``'s registers, hold -1.8 ps at FF, 29 data pins over
+150 ps at SS, 14 clock pins over 60 ps at TT and, in ``make
+check-targets-slice``, 199.4 ps of clock-net transition.
+
+The clock nets: the slot and update clock gates (``ICGx1``) each drive one
+buffer 40 to 48 um away, and the SRAM clock chains and one branch of slot
+0's tree run 68 to 152 um between buffers (``clknet_0_core_clk_root`` 128.2
+ps at SS, ``delaynet_13_core_clk`` 98.0 ps, ``delaynet_14_core_clk`` 95.5 ps,
+``clknet_2_3_0_u_sweep.g_slot[0].data_clk`` 123.3 ps). The 14 clock pins
+over the limit are one leaf of that branch, fed with 111.9 ps at TT.
+
+Three rounds were tried, each from the router's database on 4 to 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Result
+   * - clock and timing, changed nets routed again
+     - 22 clock buffers (each slow clock net split until every clock net is
+       under 50 ps on placement estimates), then ``repair_design``,
+       ``repair_timing -setup`` and ``-hold`` with 5 ps margins: 5 slew
+       buffers, 63 cells resized, 76 hold buffers; on estimates setup
+       +5.5 ps at SS, hold +5.0 ps at FF, every clock net under 50 ps
+     - the detailed route stopped in its first pass with ``DRT-1231``: the
+       SE pin of ``u_pick_shadow.links[284]``, beside a new cell, had no
+       access point among the wires that the router kept
+   * - the same, with the wires of every net on a cell within 0.5 um of a
+       changed cell destroyed (3,570 nets)
+     - as above
+     - 32,352 markers after the first pass, more than the full route's
+       27,599; stopped
+   * - the same, flavour swaps keeping their wires, only cells touching a
+       changed cell freed (981 nets)
+     - as above
+     - 16,496 and then about 15,300 markers after the first two passes of
+       8.6 minutes each; stopped, since the full route with that profile
+       took 6 hours
+   * - flavours only
+     - 115 cells to a faster flavour on the paths short of setup, 14 to a
+       slower one on the paths short of hold; no cell added or moved, no
+       pin moved, so no wire changes (the round checks it)
+     - setup +16.4 ps at SS, hold +5.0 ps at FF on the extracted wires;
+       the clock nets and the 29 slow data pins stay as they were
+     
+The first three show that any cell added to the slice's strip, which holds
+its logic at 70 to 95% of each bin, costs a detailed route about as long as
+the full one. The clock nets and data slews therefore wait for a rebuild of
+the slice with the tree below its gates mended at the tree stage (branch
+``slice-gate-tree``) and repair against routed estimates; that rebuild needs
+the full detailed route again, about 6 hours on 8 threads.
+
+The flavour round is the slice's ECO (``flow/mtr_slice/eco.tcl``, the flow's
+``POST_DETAIL_ROUTE_TCL``). In this build it ran on the router's database in
+a session of its own (``make slice-eco ECO_INPUT=5_2_route_drt.odb
+ECO_OUTPUT=5_2_route.odb``), and the flow's fill, final report and GDS
+steps followed. ``signoff run signoff/mtr_slice.toml -j 4 --record`` on the
+result: ``slack`` passes (its pending row is removed), ``electrical`` stays
+open on the same 29 pins at SS (worst ``wire8569/A`` 255.3 ps), ``clocks``
+on the same 14 pins. ``make check-targets-slice``: SLVT 0.7% (176 cells),
+hold buffers 0.76%, utilization 47.0%, clock-net transition 199.4 ps (FAIL).
+``make clock-report-slice``: SRAM lead 70.4 ps at FF (at least 45), hold on
+the SRAM pins +36.9 ps, skew 75.0 ps at SS and 63.9 ps at FF.
