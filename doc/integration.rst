@@ -8,11 +8,12 @@ feed its supply at bump pads over its M9 grid, and leave its north-east corner
 to the SerDes quad's PLL. The ports and registers are specified in
 :doc:`interface`, and the floorplan and clocking are derived in :doc:`plan`.
 
-Neither level is signed off yet. The files below come from runs slice-route-11
-and top-route-11 (Rev A). The top's detailed route of top-route-11 was ended
-after two iterations, so its GDS still has shorts and fails DRC and LVS
-(``runs/signoff_top.rst``). Rev B, the hold and transition ECO, has not been
-built yet.
+Neither level is signed off yet. The slice's figures below come from run
+slice-route-12 after its ECO (Rev A; ``signoff`` OPEN on clock-pin and data
+slews), the top's from top-route-11, which belongs to the earlier, larger
+slice: its detailed route was ended after two iterations, so its GDS still
+has shorts and fails DRC and LVS (``runs/signoff_top.rst``). Rev B, the hold
+and transition ECO, has not been built yet.
 
 Hand-off files
 --------------
@@ -106,13 +107,13 @@ change with the layout.
 
 .. Values from the layout. Change them here when a new run is handed off.
 
-.. |slice_run| replace:: slice-route-11
+.. |slice_run| replace:: slice-route-12
 .. |top_run| replace:: top-route-11
-.. |slice_die| replace:: 170 x 144.99 um
-.. |slice_core| replace:: (0.216, 0.27) to (169.776, 144.72) um
-.. |slice_pins| replace:: 319 on M5, x 8.22 to 154.33 um
-.. |slice_clock_pin| replace:: x 10.24 um
-.. |slice_supply| replace:: 34 M6 straps per net
+.. |slice_die| replace:: 109.998 x 116.1 um
+.. |slice_core| replace:: (0.216, 0.27) to (109.782, 115.83) um
+.. |slice_pins| replace:: 319 on M5, x 0.72 to 107.02 um
+.. |slice_clock_pin| replace:: x 0.82 um
+.. |slice_supply| replace:: 27 M6 straps per net
 .. |top_die| replace:: 430 x 346.68 um
 .. |top_core| replace:: (0.216, 0.27) to (429.732, 346.41) um
 .. |top_west| replace:: 570 on M4, y 144.06 to 198.68 um
@@ -121,13 +122,13 @@ change with the layout.
 .. |top_clock_pins| replace:: ``core_clk`` at y 144.06 um (west), ``cfg_clk`` at x 366.80 um (north)
 .. |top_supply| replace:: 54 M9 straps per net
 .. |keepout| replace:: x 370 to 430 um, y 296.68 to 346.68 um
-.. |slice_insertion| replace:: 346.3 ps
-.. |slice_lead| replace:: 54.4 ps at FF, 110.3 ps at SS
+.. |slice_insertion| replace:: 303.2 ps
+.. |slice_lead| replace:: 70.4 ps at FF, 131.0 ps at SS
 .. |top_insertion| replace:: 482.9 ps at SS, 311.6 ps at FF
 .. |top_skew| replace:: 141.1 ps at SS, 70.3 ps at FF
 .. |cfg_insertion| replace:: 441.8 ps at SS, 278.1 ps at FF (skew 296.0 ps at SS)
 .. |top_lead| replace:: 73.3 ps at FF, 118.7 ps at SS
-.. |slice_ir| replace:: 0.22% (1.56 mV)
+.. |slice_ir| replace:: 0.22% (1.54 mV)
 .. |top_ir| replace:: 2.73% on VDD, 3.51% on VSS
 
 .. list-table::

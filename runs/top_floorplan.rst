@@ -75,3 +75,88 @@ while the slice's detailed route and an ECO session ran beside it. A second
 start at 4 threads was stopped at 40% to keep memory for the slice's route.
 Neither left a database, so the top's detailed route at this outline is
 still to be run, alone on the machine.
+
+top-route-13 to -16: the spine's crowding
+-----------------------------------------
+
+top-route-13 is ``make top-final`` on views of slice-route-12's final
+database (mean insertion 303.2 ps at SS), 8 threads, with the flow of
+commit 9f35a7f. Its global route had no overflow (5.84% of M2 to M7), but
+its detailed route ended its first pass with 16,039 markers after about 45
+minutes. It was stopped there and its global-route database read in
+5 x 5 um bins (standard-cell area per bin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Cell area
+     - What stood there
+   * - x 245 to 275, y 130 to 145 um (spine)
+     - 94 to 100%
+     - 507 of ``u_select``'s registers, its 63 ``ICGx1`` destination gates
+       with three tree buffers each (``clkbuf_0``, ``clkbuf_1_0``,
+       ``clkbuf_1_1`` of every gate), 278 hold buffers
+   * - x 330 to 380, y 0 to 10 um (south pins)
+     - 90 to 94%
+     - 1,292 hold buffers (``BUFx2``), 237 input buffers, the intake's and
+       the select's port registers
+   * - x 175 to 190, y 140 to 150 um
+     - 97%
+     - 327 hold buffers among ``u_repair_ctrl``'s registers
+
+Tracing each hold buffer at the south pins back to its source: 539 behind
+input buffers, 384 on ``link_up``, 315 on ``reach_mask``. An input's hold
+check compares the input's early arrival at the registers' mean clock
+arrival with the capturing register's late clock: the 5% derates alone part
+the two by about 40 ps at FF on a 330 ps tree, and the capturing registers fired up to
+45 ps after the mean (``u_select.link_q[5]`` at FF). Each input bit took six or
+seven ``BUFx2`` of 12 ps, packed beside its pin. The tree stage had placed
+4,391 hold buffers in all.
+
+Two changes follow, in ``flow/common/gate_direct.tcl`` and ``flow/flow.mk``:
+
+- A clock gate with at most 24 registers and nothing else on its output
+  (``GATE_DIRECT_MAX``; the top's 64 destination gates and 8 mask gates)
+  stands at its registers' centre and drives them itself, sized ``ICGx2``
+  to ``ICGx4`` by count: its registers leave its net before the tree is
+  built and return after it. Its clock pin is then hung on the ungated
+  tree net that brings its registers nearest the mean of the other
+  registers, by estimate and then by measurement.
+- From the tree stage on the top may use the ``HB`` delay cells for hold,
+  which the platform's ``*xp*`` pattern bars (every other ``xp`` cell stays
+  barred, by name where it shares a suffix with them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers at the tree stage
+     - Global route (flow estimates; fresh constraints at SS and FF)
+     - Detailed route
+   * - top-route-13
+     - none
+     - 4,391
+     - 0 overflow
+     - 16,039 markers after the first pass; stopped
+   * - top-route-14
+     - gates drive directly, not yet hung; ``HB`` cells
+     - 1,817
+     - 0 overflow; setup -217.0 ps: the gates' registers fired about 490 ps
+       late, and the slices' clock was delayed after them
+     - 12,134 and 3,444 markers after two passes; stopped
+   * - top-route-15
+     - gates hung at the mean (worst miss 36.0 ps)
+     - 4
+     - 0 overflow; setup -5.5 ps, hold -11.6 ps (``reg_rdata`` outputs)
+     - not run
+   * - top-route-16
+     - as top-route-15, on the final slice's views (``make top-final``)
+     - 7 (gates hung within 21.3 ps)
+     - 0 overflow, 5.80% of M2 to M7; setup -19.4 ps, hold -13.4 ps, 97
+       pins over the slew limit at SS
+     - see below
+
+The densest 5 x 5 um bins of top-route-16 still hold 85 to 94% of cell area
+in the spine and at the south pins, against 95 to 100% before.
