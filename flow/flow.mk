@@ -16,7 +16,7 @@ SLICE_RESULTS = build/mtr_slice/results/asap7/mtr_slice/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_top/config.mk WORK_HOME=$(CURDIR)/build/mtr_top
 TOP_RESULTS = build/mtr_top/results/asap7/mtr_top/base
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-eco slice-views \
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-eco top-eco slice-views \
         top-synth top-floorplan top-place top-cts top-route top-final flow-check top-check
 
 # Repair slice
@@ -52,7 +52,12 @@ ECO_INPUT ?= 5_2_route_drt.odb
 ECO_OUTPUT ?= 5_2_route_eco.odb
 slice-eco:
 	test -f $(SLICE_RESULTS)/$(ECO_INPUT) || { echo "slice-eco: no $(ECO_INPUT) in $(SLICE_RESULTS)"; exit 1; }
-	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/mtr_slice/eco_run.tcl \
+	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/common/eco_run.tcl \
+	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) RUN_LOG_NAME_STEM=5_2_route_eco run
+
+top-eco:
+	test -f $(TOP_RESULTS)/$(ECO_INPUT) || { echo "top-eco: no $(ECO_INPUT) in $(TOP_RESULTS)"; exit 1; }
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/common/eco_run.tcl \
 	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) RUN_LOG_NAME_STEM=5_2_route_eco run
 
 # Abstract and timing views of the slice for the top

@@ -195,7 +195,13 @@ proc eco_round {name body} {
   eco_extract eco_$name
   set before [eco_signatures]
   set places [eco_places]
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  # The flow's own global-route settings and hooks, as its route step has them
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  }
+  source_step_tcl PRE GLOBAL_ROUTE
   global_route -start_incremental
   set locked [eco_lock]
   uplevel #0 $body
@@ -209,16 +215,44 @@ proc eco_round {name body} {
   set destroyed [eco_destroy_changed $before]
   puts "eco: round $name routes $destroyed changed nets again"
   global_route -end_incremental
-  eco_destroy_neighbours $places 0.0
+  source_step_tcl POST GLOBAL_ROUTE
+  eco_destroy_neighbours $places 0.5
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_${name}_drc.rpt -verbose 1} message]} {
       break
     }
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {$attempt >= 5 || [string first DRT-1231 $message] < 0} {
       error "eco: detailed route of round $name failed: $message"
     }
-    eco_free_pin $pin
+    # Free the pin that the router named, or else every cell within a wider
+    # reach of a changed one
+    set pin [eco_unreachable_pin $message]
+    if {$pin ne ""} {
+      eco_free_pin $pin
+    } else {
+      puts "eco: the unreachable pin is not in the log; cells within [expr {2.0 * $attempt}] um of a changed cell are freed"
+      eco_destroy_neighbours $places [expr {2.0 * $attempt}]
+    }
   }
+}
+
+# The pin that the router found no access point for
+# The error that detailed_route raises names only its code (DRT-1231); the
+# pin is in the message that it logged, so the newest log of the step is read.
+proc eco_unreachable_pin {message} {
+  if {[string first DRT-1231 $message] < 0} {
+    return ""
+  }
+  set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+    [glob -nocomplain $::env(LOG_DIR)/*.log]]
+  if {![llength $logs]} {
+    return ""
+  }
+  set handle [open [lindex $logs end]]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  return [expr {[llength $pins] ? [lindex $pins end] : ""}]
 }
 
 # Destroy the wires of a pin's net and of its cell's neighbours' nets
@@ -240,4 +274,257 @@ proc eco_free_pin {name} {
     }
   }
   eco_destroy_neighbours $places 0.5
+}
+
+# Timing figures and threshold-flavour repairs on routed wires
+
+# Signal pin slews of one clock net at SS, worst first
+proc eco_clock_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Slack per corner, data slews and the slowest clock net
+proc eco_report {label} {
+  foreach corner $::env(CORNERS) {
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      # One worst path per group: the slowest of them
+      set worst 1e30
+      foreach path [find_timing_paths -path_delay $side -corner $corner] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+      }
+      puts [format "eco: %s %s at %s %.1f ps, %d failing endpoints" $label $check $corner $worst [llength $ends]]
+    }
+  }
+  set worst 0.0
+  set worst_net ""
+  foreach net [sta::find_all_clk_nets] {
+    set slew [eco_clock_net_slew $net]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net [$net getName]
+    }
+  }
+  puts [format "eco: %s slowest clock net %s at %.1f ps; %d pins over their slew limit" $label $worst_net $worst \
+    [sta::max_slew_violation_count]]
+}
+
+# Slower flavour of a master, or none: R is the slowest
+proc eco_slower {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+# Faster flavour of a master, or none: SL is the fastest
+proc eco_faster {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+# A timer name as a pattern that matches only itself
+proc eco_escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Data pins of each path end, from the endpoint back to the launching
+# register's output, a port or a macro's output
+# The pins are taken from every path end first, since a timing query can
+# drop the timer's path ends; the first pin in a clock's network ends a path.
+proc eco_data_pins {ends} {
+  set paths [lmap end $ends {[$end path] pins}]
+  set data_paths {}
+  foreach pins $paths {
+    set data {}
+    foreach pin $pins {
+      if {[llength [get_property $pin clocks]]} {
+        break
+      }
+      lappend data $pin
+    }
+    lappend data_paths $data
+  }
+  return $data_paths
+}
+
+# Setup by faster flavours on the data path
+# Each pass takes the worst path of every endpoint short of the margin, and
+# speeds up every cell on it whose output keeps enough hold slack. No cell
+# is added. (repair_timing -sequence vt_swap stopped with a crash here.)
+proc eco_setup_flavours {margin hold_margin} {
+  set swapped 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    # Choose on this pass's paths first: a swap drops the timer's paths
+    set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+    set swaps [dict create]
+    foreach data [eco_data_pins $ends] {
+      foreach pin $data {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set faster [eco_faster [get_property $cell ref_name]]
+        if {$faster ne "" && [get_property $pin slack_min] >= $hold_margin + 10.0} {
+          dict set swaps [get_full_name $cell] $faster
+        }
+      }
+    }
+    dict for {name master} $swaps {
+      replace_cell [get_cells [eco_escape $name]] [lindex [get_lib_cells */$master] 0]
+    }
+    incr swapped [dict size $swaps]
+    if {[dict size $swaps] == 0} {
+      break
+    }
+  }
+  set left [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]]
+  puts "eco: setup, $swapped flavour swaps, $left endpoints left under $margin ps"
+}
+
+# Hold by slower flavours on the data path
+# Each pass takes the worst path of every endpoint short of the margin, and
+# slows one cell on it, from the launching register on, whose output keeps
+# enough setup slack. No cell is added.
+proc eco_hold_flavours {margin} {
+  set swapped 0
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    # Choose on this pass's paths first: a swap drops the timer's paths
+    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+    set swaps [dict create]
+    foreach data [eco_data_pins $ends] {
+      # The launching register first, the endpoint's own cell never
+      foreach pin [lreverse [lrange $data 1 end]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set slower [eco_slower [get_property $cell ref_name]]
+        if {$slower ne "" && [get_property $pin slack_max] >= $margin + 20.0} {
+          dict set swaps [get_full_name $cell] $slower
+          break
+        }
+      }
+    }
+    dict for {name master} $swaps {
+      replace_cell [get_cells [eco_escape $name]] [lindex [get_lib_cells */$master] 0]
+    }
+    incr swapped [dict size $swaps]
+    if {[dict size $swaps] == 0} {
+      break
+    }
+  }
+  set left [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]]
+  puts "eco: hold, $swapped cells slowed, $left endpoints left under $margin ps"
+}
+
+# Clock nets split by new buffers
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+  lassign [eco_center $a] ax ay
+  lassign [eco_center $b] bx by
+  return [to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+proc eco_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# Split a slow clock net with a new buffer
+# A clock gate's output gets the buffer beside the gate, which then drives
+# the long wire. Any other net keeps its nearer loads, and its farther ones,
+# those over half the farthest load's distance from the driver, move to a
+# buffer halfway between the driver and their centre.
+proc eco_split_clock_net {net master index} {
+  set driver [eco_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} {
+    return 0
+  }
+  lassign [eco_center $driver] dx dy
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set far $loads
+    set x $dx
+    set y $dy
+  } else {
+    set farthest 0.0
+    foreach pin $loads {
+      set farthest [expr {max($farthest, [eco_distance $driver [[sta::sta_to_db_pin $pin] getInst]])}]
+    }
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach pin $loads {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[eco_distance $driver $inst] > 0.5 * $farthest} {
+        lappend far $pin
+        lassign [eco_center $inst] lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+      }
+    }
+    set x [expr {int(($dx + $sx / [llength $far]) / 2)}]
+    set y [expr {int(($dy + $sy / [llength $far]) / 2)}]
+  }
+  set slew [eco_clock_net_slew $net]
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $far \
+    -location [list [to_microns $x] [to_microns $y]] -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+  puts [format "eco: %s (%.1f ps) gets eco_clkbuf_%d at (%.1f, %.1f) um for %d of %d loads" \
+    [$net getName] $slew $index [to_microns $x] [to_microns $y] [llength $far] [llength $loads]]
+  return 1
+}
+
+# Clock nets over the target, split in passes until none is left
+# New nets are timed on placement estimates, so the target
+# (ECO_CLOCK_SLEW) is set below the 70 ps of the requirements.
+proc eco_clock_round {} {
+  est::set_parasitics_src placement
+  set master [lindex [get_lib_cells */$::env(ECO_CLOCK_BUFFER)] 0]
+  set index 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set slow {}
+    foreach net [sta::find_all_clk_nets] {
+      if {[eco_clock_net_slew $net] > $::env(ECO_CLOCK_SLEW)} {
+        lappend slow $net
+      }
+    }
+    if {![llength $slow]} {
+      break
+    }
+    foreach net $slow {
+      incr index [eco_split_clock_net $net $master $index]
+    }
+  }
+  puts "eco: $index clock buffers added"
 }

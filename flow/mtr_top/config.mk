@@ -75,6 +75,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_restore.tcl
 
+# ECO on the routed database (flow/mtr_top/eco.tcl), in the detailed
+# route's session, so that 5_2_route.odb holds the mended route
+export POST_DETAIL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/eco.tcl
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
+# The clock nets' target sits under the 70 ps of the requirements, because
+# the nets that the ECO makes are timed on placement estimates.
+export ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+export ECO_CLOCK_SLEW ?= 50
+
 # The slice's layout is merged into the top's GDS. The fakerams have no
 # layout of their own in the kit, so their cells stay empty.
 export ADDITIONAL_GDS = $(MTR_ROOT)/build/mtr_slice/results/asap7/mtr_slice/base/6_final.gds

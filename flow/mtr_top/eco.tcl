@@ -1,0 +1,45 @@
+# Top ECO on the routed database (POST_DETAIL_ROUTE_TCL, or make top-eco)
+#
+# The flow's repair at global route timed estimated wires. On top-route-16's
+# routed wires the final report gave setup -42.9 ps at SS and 302 pins over
+# the slew limit, 227 of them clock pins (runs/top_floorplan.rst). The top
+# is not crowded where those nets run, and its full detailed route took 33
+# minutes, so one round buffers the slow data nets, speeds up the slow paths
+# (flavours first, then any repair), repairs hold, and routes the changed
+# nets again. Splitting the slow clock nets as well (ECO_CLOCK_ROUND=1) left
+# four nets into the slices' clock pins at 220 ps on estimates and hold at
+# FF at -15.3 ps, so it is not run by default.
+
+source $::env(MTR_FLOW)/common/eco.tcl
+
+# Read the constraints afresh, so that the port budgets count from the
+# routed tree's registers, as sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(MTR_SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_top_round {} {
+  est::set_parasitics_src placement
+  repair_design -verbose
+  eco_setup_flavours $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+proc eco_top_clock_round {} {
+  if {[info exists ::env(ECO_CLOCK_ROUND)] && $::env(ECO_CLOCK_ROUND)} {
+    eco_clock_round
+  }
+}
+# A dry run times the edits on placement estimates and routes nothing
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+  eco_extract eco_dry
+  eco_report "routed wires"
+  eco_top_clock_round
+  eco_top_round
+  eco_report "repair estimate"
+  return
+}
+eco_round repair {eco_report "routed wires"; eco_top_clock_round; eco_top_round}
+eco_extract eco_final
+eco_report "after the round"
