@@ -160,3 +160,66 @@ Two changes follow, in ``flow/common/gate_direct.tcl`` and ``flow/flow.mk``:
 
 The densest 5 x 5 um bins of top-route-16 still hold 85 to 94% of cell area
 in the spine and at the south pins, against 95 to 100% before.
+
+top-route-16's detailed route went::
+
+   iteration   0       1      2      3    4   5   6   7
+   markers     12,409  3,275  3,131  284  55  25  25  0
+
+in 32 min 39 s on 8 threads (3 h 37 min of processor time, 22.2 GB at its
+peak), against top-route-13's 16,039 after its first pass on the same
+slice views. The flow's final report gave setup -42.9 ps at SS and 302 pins
+over the slew limit.
+
+``signoff run signoff/mtr_top.toml -j 6 --record`` (signoff 1.6d) took 32
+minutes, most of it in ``drc``::
+
+   SIGNOFF FAIL mtr_top (not signed off): 21 passed; failed: routing, drc,
+   lvs; open: ir, slack, clocks, electrical, levels; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+``routing``, ``drc`` and ``lvs`` failed only on pending rows of the first
+pass's top that no longer match anything; those rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-16
+   * - slack
+     - setup -42.9 ps at SS (11 of 7,061 endpoints, a slice's
+       ``lk_rsp_valid`` into ``u_rsp_xbar``), +122.0 ps at TT, +183.6 ps at
+       FF; hold -32.1 ps at SS, -17.5 ps at TT, -18.4 ps at FF on about 125
+       top registers' paths into the slices' inputs; output hold -6.2 ps at
+       FF on ``reg_rdata[4]``
+   * - electrical
+     - 302 pins over 150 ps at SS: 227 clock pins (the register tree's leaf
+       buffers fed over long branch nets, 193.0 ps) and 61 data pins on two
+       nets (197.9 ps)
+   * - clocks
+     - clock-pin slew 120.5 ps at TT on 960 of 3,132 pins, the registers of
+       the directly driving gates; port-register skew 85.0 ps at SS against
+       44.45 ps
+   * - ir
+     - 2.007% on VDD (14.0 mV at ``g_slice[1]``) against 2%; VSS passes
+   * - levels
+     - open, because the slice is
+
+``make check-targets-top``: SLVT 0.8%, hold buffers 5.51% (1,420, 1,311 of
+them ``HB`` cells), keep-out and channels clean (9.954 um), pin edges clean,
+clock-net transition 196.3 ps at FF (FAIL), IR 2.01% top and 2.23% with the
+slice. ``make clock-report-top``: SRAM lead 66.6 ps at FF, hold on the SRAM
+pins +24.2 ps, ``core_clk`` skew 202.4 ps at SS, ``cfg_clk`` 343.7 ps.
+
+The directly driving gates made the top routable but their registers' clock
+pins slow: an ``ICGx3`` for 15 registers gives 120 ps at TT. The gates need
+a stronger size or splitting before the next run.
+
+The top's ECO (``flow/mtr_top/eco.tcl``), run dry on top-route-16's routed
+database: on its own extraction setup -42.9 ps and hold -32.1 ps at SS,
+-18.4 ps at FF, as ``signoff`` read them; 3 slew buffers, 53 flavour swaps
+and 126 hold buffers brought the estimates to setup +10.3 ps at SS and hold
++7.9 ps at SS and +4.3 ps at FF, with the clock pins still over the limit.
+Splitting the slow clock nets as well (110 buffers) left four nets into the
+slices' clock pins at 220 ps and hold at FF at -15.3 ps, so that round is
+off by default.
