@@ -538,6 +538,40 @@ not give.
      - 2,921.3 at global route
      - ``top_floorplan.rst``
 
+   * - top-route-13
+     - ``mtr_top``
+     - a12ca7b, commit 9f35a7f, final slice views, 8 threads
+     - detailed route, stopped after its first pass
+     - -
+     - -
+     - -
+     - 0
+     - 16,039 after the first pass
+     - -
+     - ``top_floorplan.rst``
+   * - top-route-14, -15
+     - ``mtr_top``
+     - a12ca7b, slice views of slice-route-12 before its ECO
+     - global route (-14 also two passes of detailed route)
+     - -217.0 (-14), -5.5 (-15), fresh constraints
+     - -
+     - -165.1 (-14), -11.6 (-15)
+     - 0
+     - 12,134 and 3,444 after two passes (-14)
+     - -
+     - ``top_floorplan.rst``
+   * - top-route-16
+     - ``mtr_top``
+     - a12ca7b, commit 78b65d5, final slice views, 8 threads
+     - GDS; full ``signoff`` run, check targets, clock report, flat timing
+     - -19.4 at global route; -42.9 in ``signoff``
+     - -244.9 (final report)
+     - -13.4 at global route; -18.4 in ``signoff`` (-32.1 at SS)
+     - 0
+     - 0 after 8 iterations (33 minutes)
+     - 2,608.1 final
+     - ``top_floorplan.rst``
+
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn
 slice at 47% and the top derived from it.
