@@ -47,18 +47,20 @@ slice-final: slice-route
 
 # The slice's ECO runs in its detailed route's session (POST_DETAIL_ROUTE_TCL
 # in flow/mtr_slice/config.mk). make slice-eco runs the same rounds alone on
-# a database that the router wrote, ECO_INPUT, into ECO_OUTPUT beside it.
+# a database that the router wrote, ECO_INPUT, into ECO_OUTPUT beside it, and
+# make top-eco the top's, which the top's flow does not run
+# (flow/mtr_top/config.mk).
 ECO_INPUT ?= 5_2_route_drt.odb
 ECO_OUTPUT ?= 5_2_route_eco.odb
 slice-eco:
 	test -f $(SLICE_RESULTS)/$(ECO_INPUT) || { echo "slice-eco: no $(ECO_INPUT) in $(SLICE_RESULTS)"; exit 1; }
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/common/eco_run.tcl \
-	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) RUN_LOG_NAME_STEM=5_2_route_eco run
+	  ECO_SCRIPT=$(CURDIR)/flow/mtr_slice/eco.tcl ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) RUN_LOG_NAME_STEM=5_2_route_eco run
 
 top-eco:
 	test -f $(TOP_RESULTS)/$(ECO_INPUT) || { echo "top-eco: no $(ECO_INPUT) in $(TOP_RESULTS)"; exit 1; }
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/common/eco_run.tcl \
-	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) RUN_LOG_NAME_STEM=5_2_route_eco run
+	  ECO_SCRIPT=$(CURDIR)/flow/mtr_top/eco.tcl ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) RUN_LOG_NAME_STEM=5_2_route_eco run
 
 # Abstract and timing views of the slice for the top
 # Each corner is written in a session of its own. They come from the routed

@@ -223,3 +223,15 @@ and 126 hold buffers brought the estimates to setup +10.3 ps at SS and hold
 Splitting the slow clock nets as well (110 buffers) left four nets into the
 slices' clock pins at 220 ps and hold at FF at -15.3 ps, so that round is
 off by default.
+
+The ECO was then run for real on top-route-16's router database (``make
+top-eco``, 8 threads): the same 3 slew buffers, 53 flavour swaps and hold
+buffers, 127 changed nets and 1,167 neighbouring nets routed again. Its
+first detailed route stopped at once with ``DRT-1231`` (a ``u_select``
+register's SE pin without an access point); with the neighbours within
+0.5 um freed it ran its 64 iterations in 23 minutes and ended with 591
+markers (4,089, 794, 4,739, then 591 from the 20th iteration on), 274 of
+them at x 20 to 40 um, y 120 to 140 um at the spine's west end: M2
+end-of-line keep-outs, spacings and shorts. The result was not kept: the
+top's database is the router's, as signed off above, and the flow does not
+run the ECO (``flow/mtr_top/config.mk``).

@@ -75,9 +75,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_restore.tcl
 
-# ECO on the routed database (flow/mtr_top/eco.tcl), in the detailed
-# route's session, so that 5_2_route.odb holds the mended route
-export POST_DETAIL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/eco.tcl
+# ECO on the routed database (flow/mtr_top/eco.tcl, make top-eco)
+# It is not the flow's POST_DETAIL_ROUTE_TCL: on top-route-16 its detailed
+# route ended its 64 iterations with 591 markers in the spine's west end
+# (runs/top_floorplan.rst).
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
 # The clock nets' target sits under the 70 ps of the requirements, because

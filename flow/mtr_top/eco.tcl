@@ -1,12 +1,16 @@
-# Top ECO on the routed database (POST_DETAIL_ROUTE_TCL, or make top-eco)
+# Top ECO on the routed database (make top-eco), not run by the top's flow
+#
+# On top-route-16 its one round's detailed route ended its 64 iterations with
+# 591 markers, 274 of them at x 20 to 40 um, y 120 to 140 um in the spine's
+# west end, one of the places where the top's cells stand densest, so the
+# flow does not run it (runs/top_floorplan.rst).
 #
 # The flow's repair at global route timed estimated wires. On top-route-16's
 # routed wires the final report gave setup -42.9 ps at SS and 302 pins over
-# the slew limit, 227 of them clock pins (runs/top_floorplan.rst). The top
-# is not crowded where those nets run, and its full detailed route took 33
-# minutes, so one round buffers the slow data nets, speeds up the slow paths
-# (flavours first, then any repair), repairs hold, and routes the changed
-# nets again. Splitting the slow clock nets as well (ECO_CLOCK_ROUND=1) left
+# the slew limit, 227 of them clock pins (runs/top_floorplan.rst). Its full
+# detailed route took 33 minutes, so one round buffers the slow data nets,
+# speeds up the slow paths (flavours first, then any repair), repairs hold,
+# and routes the changed nets again. Splitting the slow clock nets as well (ECO_CLOCK_ROUND=1) left
 # four nets into the slices' clock pins at 220 ps on estimates and hold at
 # FF at -15.3 ps, so it is not run by default.
 
