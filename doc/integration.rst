@@ -8,12 +8,12 @@ feed its supply at bump pads over its M9 grid, and leave its north-east corner
 to the SerDes quad's PLL. The ports and registers are specified in
 :doc:`interface`, and the floorplan and clocking are derived in :doc:`plan`.
 
-Neither level is signed off yet. The slice's figures below come from run
-slice-route-12 after its ECO (Rev A; ``signoff`` OPEN on clock-pin and data
-slews), the top's from top-route-11, which belongs to the earlier, larger
-slice: its detailed route was ended after two iterations, so its GDS still
-has shorts and fails DRC and LVS (``runs/signoff_top.rst``). Rev B, the hold
-and transition ECO, has not been built yet.
+Neither level is signed off yet. The figures below come from runs
+slice-route-12 after its ECO and top-route-16 (Rev A), which route and pass
+DRC and LVS; ``signoff`` leaves the slice OPEN on clock-pin and data slews
+and the top OPEN on setup, hold, slews, clocks and its VDD drop
+(``signoff/pending``). ``make handoff HANDOFF_REVS=a`` wrote their files at
+commit d67840d. Rev B, the hold and transition ECO, has not been built yet.
 
 Hand-off files
 --------------
@@ -108,28 +108,28 @@ change with the layout.
 .. Values from the layout. Change them here when a new run is handed off.
 
 .. |slice_run| replace:: slice-route-12
-.. |top_run| replace:: top-route-11
+.. |top_run| replace:: top-route-16
 .. |slice_die| replace:: 109.998 x 116.1 um
 .. |slice_core| replace:: (0.216, 0.27) to (109.782, 115.83) um
 .. |slice_pins| replace:: 319 on M5, x 0.72 to 107.02 um
 .. |slice_clock_pin| replace:: x 0.82 um
 .. |slice_supply| replace:: 27 M6 straps per net
-.. |top_die| replace:: 430 x 346.68 um
-.. |top_core| replace:: (0.216, 0.27) to (429.732, 346.41) um
-.. |top_west| replace:: 570 on M4, y 144.06 to 198.68 um
-.. |top_south| replace:: 264 on M7, x 367.06 to 408.91 um
-.. |top_north| replace:: 106 on M7, x 241.30 to 366.80 um
-.. |top_clock_pins| replace:: ``core_clk`` at y 144.06 um (west), ``cfg_clk`` at x 366.80 um (north)
-.. |top_supply| replace:: 54 M9 straps per net
-.. |keepout| replace:: x 370 to 430 um, y 296.68 to 346.68 um
+.. |top_die| replace:: 395.982 x 272.97 um
+.. |top_core| replace:: (0.216, 0.27) to (395.766, 272.7) um
+.. |top_west| replace:: 570 on M4, y 111.52 to 167.96 um
+.. |top_south| replace:: 264 on M7, x 333.01 to 374.86 um
+.. |top_north| replace:: 106 on M7, x 247.70 to 333.46 um
+.. |top_clock_pins| replace:: ``core_clk`` at y 111.52 um (west), ``cfg_clk`` at x 333.46 um (north)
+.. |top_supply| replace:: 61 M9 straps for VDD and 62 for VSS
+.. |keepout| replace:: x 335.98 to 395.98 um, y 222.97 to 272.97 um
 .. |slice_insertion| replace:: 303.2 ps
 .. |slice_lead| replace:: 70.4 ps at FF, 131.0 ps at SS
-.. |top_insertion| replace:: 482.9 ps at SS, 311.6 ps at FF
-.. |top_skew| replace:: 141.1 ps at SS, 70.3 ps at FF
-.. |cfg_insertion| replace:: 441.8 ps at SS, 278.1 ps at FF (skew 296.0 ps at SS)
-.. |top_lead| replace:: 73.3 ps at FF, 118.7 ps at SS
+.. |top_insertion| replace:: 500.5 ps at SS, 311.0 ps at FF
+.. |top_skew| replace:: 202.4 ps at SS, 116.6 ps at FF
+.. |cfg_insertion| replace:: 380.1 ps at SS, 227.2 ps at FF (skew 343.7 ps at SS)
+.. |top_lead| replace:: 66.6 ps at FF, 118.6 ps at SS
 .. |slice_ir| replace:: 0.22% (1.54 mV)
-.. |top_ir| replace:: 2.73% on VDD, 3.51% on VSS
+.. |top_ir| replace:: 2.007% on VDD, the worse rail (VSS within 2%)
 
 .. list-table::
    :header-rows: 1
@@ -305,11 +305,9 @@ of the levels add, the share is 1% for the slice and 2% for the top.
 
 The top's figures assume bump pads of 16 um on a 40 um pitch for each rail,
 the two rails offset by half a pitch, each feeding every M9 strap of its net
-that it covers (the ``[power]`` sources of ``signoff/mtr_top.toml``). Your
-bump map must feed the grid at least that densely. Note that the committed
-list was generated on the earlier 430 x 286.74 um floorplan and has no pad
-row above y = 268 um, one VDD row and two VSS rows short of the present die.
-Regenerate it (``make ir-sources``) before the final drop analysis. The SRAM
+that it covers (the ``[power]`` sources of ``signoff/mtr_top.toml``, 189
+VDD and 162 VSS points, generated for the present die by ``make
+ir-sources``). Your bump map must feed the grid at least that densely. The SRAM
 powers of the analysis are the specification's, 9 mW for each 256x128,
 5 mW for each 256x64 and 3 mW for each 128x64.
 
@@ -436,10 +434,13 @@ the core's time. An access that a core reset aborts ends with ``reg_ack`` and
 What was run
 ------------
 
-``make handoff HANDOFF_REVS=a`` wrote Rev A from slice-route-11 and
-top-route-11 in 7 min 39 s on two threads, 14 files for the slice and 9 for
-the top, each folder with its manifest. The hand-off SPEF of each level
-equals the flow's ``6_final.spef`` apart from its date line. ``make handoff``
+``make handoff HANDOFF_REVS=a`` wrote Rev A from slice-route-12 after its
+ECO and top-route-16 at commit d67840d, 14 files for the slice and 9 for
+the top, each folder with its manifest; the slice's hand-off abstract and
+Liberty views equal the views that the top was built on. An earlier run on
+slice-route-11 and top-route-11 took 7 min 39 s on two threads, and there
+the hand-off SPEF of each level equalled the flow's ``6_final.spef`` apart
+from its date line. ``make handoff``
 with the default ``HANDOFF_REVS`` failed, as it must, on the fourteen inputs
 of Rev B that do not exist yet (ten result files and four slice views). The
 Rev B path was run once on the Rev A results (``HANDOFF_VARIANT_b=base``),
