@@ -75,11 +75,19 @@ proc clock_ranked {candidates x y target} {
 # Feed a buffer from the tree net that brings its load pin nearest the target
 # The best few predicted nets are each tried and measured.
 proc clock_hang {buffer pin candidates x y target} {
+  return [lindex [clock_hang_term [$buffer findITerm A] $pin $candidates $x $y $target $target] 0]
+}
+
+# Feed a clock input from the tree net that brings a pin nearest the target
+# The nets are ranked by clock_ranked for rank_target, and the best few are
+# each tried and measured at the pin. Returns the net's candidate and its
+# miss in ps.
+proc clock_hang_term {term pin candidates x y target rank_target} {
   set best {}
   set best_error 1e12
-  foreach candidate [lrange [clock_ranked $candidates $x $y $target] 0 5] {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $candidate 0]
+  foreach candidate [lrange [clock_ranked $candidates $x $y $rank_target] 0 5] {
+    $term disconnect
+    $term connect [lindex $candidate 0]
     estimate_parasitics -placement
     set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
     if {$error < $best_error} {
@@ -90,9 +98,9 @@ proc clock_hang {buffer pin candidates x y target} {
       break
     }
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $best 0]
-  return $best
+  $term disconnect
+  $term connect [lindex $best 0]
+  return [list $best $best_error]
 }
 
 # Clock pins of the core_clk registers

@@ -361,6 +361,14 @@ proc eco_data_pins {ends} {
   return $data_paths
 }
 
+# Give each named cell its new master; returns how many
+proc eco_replace_masters {swaps} {
+  dict for {name master} $swaps {
+    replace_cell [get_cells [eco_escape $name]] [lindex [get_lib_cells */$master] 0]
+  }
+  return [dict size $swaps]
+}
+
 # Setup by faster flavours on the data path
 # Each pass takes the worst path of every endpoint short of the margin, and
 # speeds up every cell on it whose output keeps enough hold slack. No cell
@@ -383,11 +391,9 @@ proc eco_setup_flavours {margin hold_margin} {
         }
       }
     }
-    dict for {name master} $swaps {
-      replace_cell [get_cells [eco_escape $name]] [lindex [get_lib_cells */$master] 0]
-    }
-    incr swapped [dict size $swaps]
-    if {[dict size $swaps] == 0} {
+    set changed [eco_replace_masters $swaps]
+    incr swapped $changed
+    if {$changed == 0} {
       break
     }
   }
@@ -419,11 +425,9 @@ proc eco_hold_flavours {margin} {
         }
       }
     }
-    dict for {name master} $swaps {
-      replace_cell [get_cells [eco_escape $name]] [lindex [get_lib_cells */$master] 0]
-    }
-    incr swapped [dict size $swaps]
-    if {[dict size $swaps] == 0} {
+    set changed [eco_replace_masters $swaps]
+    incr swapped $changed
+    if {$changed == 0} {
       break
     }
   }

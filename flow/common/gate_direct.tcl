@@ -82,8 +82,7 @@ proc gate_direct_attach {} {
 # The tree builder timed each gate's clock pin as a register's, so without
 # this its registers fire a gate's delay after the rest. Each gate's pin is
 # moved to the ungated tree net that brings its registers nearest the mean
-# of the registers on buffer leaves, by the wire estimate of clock_ranked and
-# then by measurement, over the best few nets.
+# of the registers on buffer leaves (clock_hang_term in clock_hang.tcl).
 proc gate_direct_balance {} {
   if {![llength $::gate_direct]} {
     return
@@ -115,24 +114,8 @@ proc gate_direct_balance {} {
     set before [get_property $register arrival_max_rise]
     set lag [expr {$before - [get_property [clock_pin $gate_name CLK] arrival_max_rise]}]
     lassign [$clock_term getAvgXY] ok x y
-    set best ""
-    set best_error 1e12
-    foreach candidate [lrange [clock_ranked $candidates $x $y [expr {$mean - $lag + 30.0}]] 0 5] {
-      $clock_term disconnect
-      $clock_term connect [lindex $candidate 0]
-      estimate_parasitics -placement
-      set error [expr {abs([get_property $register arrival_max_rise] - $mean)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best $candidate
-      }
-      if {$error < 8.0} {
-        break
-      }
-    }
-    $clock_term disconnect
-    $clock_term connect [lindex $best 0]
-    lappend errors $best_error
+    set hung [clock_hang_term $clock_term $register $candidates $x $y $mean [expr {$mean - $lag + 30.0}]]
+    lappend errors [lindex $hung 1]
   }
   estimate_parasitics -placement
   puts [format "gate_direct: %d gates hung for a register mean of %.1f ps, worst miss %.1f ps" \

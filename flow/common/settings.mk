@@ -44,3 +44,12 @@ export SLEW_MARGIN = 20
 # Routing
 export FASTROUTE_TCL = $(MTR_FLOW)/common/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/common/grt_layers.tcl
+
+# ECO rounds on a routed database (flow/common/eco.tcl)
+# Setup and hold margins, in ps. The clock nets' target sits under the 70 ps
+# of the requirements, because the nets that an ECO makes are timed on
+# placement estimates.
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
+export ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+export ECO_CLOCK_SLEW ?= 50

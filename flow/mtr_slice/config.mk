@@ -52,9 +52,3 @@ export MAX_ROUTING_LAYER = M6
 # It runs in the detailed route's session, after the router, so that
 # 5_2_route.odb holds the mended route.
 export POST_DETAIL_ROUTE_TCL = $(MTR_FLOW)/mtr_slice/eco.tcl
-# The clock nets' target sits under the 70 ps of the requirements, because
-# the nets that the ECO makes are timed on placement estimates.
-export ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
-export ECO_CLOCK_SLEW ?= 50
-export ECO_SETUP_MARGIN ?= 5
-export ECO_HOLD_MARGIN ?= 5

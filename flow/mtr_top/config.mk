@@ -79,12 +79,6 @@ export POST_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_restore.tcl
 # It is not the flow's POST_DETAIL_ROUTE_TCL: on top-route-16 its detailed
 # route ended its 64 iterations with 591 markers in the spine's west end
 # (runs/top_floorplan.rst).
-export ECO_SETUP_MARGIN ?= 5
-export ECO_HOLD_MARGIN ?= 5
-# The clock nets' target sits under the 70 ps of the requirements, because
-# the nets that the ECO makes are timed on placement estimates.
-export ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
-export ECO_CLOCK_SLEW ?= 50
 
 # The slice's layout is merged into the top's GDS. The fakerams have no
 # layout of their own in the kit, so their cells stay empty.
