@@ -578,3 +578,22 @@ on the same 14 pins. ``make check-targets-slice``: SLVT 0.7% (176 cells),
 hold buffers 0.76%, utilization 47.0%, clock-net transition 199.4 ps (FAIL).
 ``make clock-report-slice``: SRAM lead 70.4 ps at FF (at least 45), hold on
 the SRAM pins +36.9 ps, skew 75.0 ps at SS and 63.9 ps at FF.
+
+A fifth round, ``slew`` (``ECO_SLEW_ROUND=1``, ``eco_slew_edits`` in
+``flow/mtr_slice/eco.tcl``), made one edit for each slow net on the
+extracted wires of the router's database: a register clock pin over 75 ps
+or any other pin over 140 ps at SS marks its net, a slot or update clock
+gate that drives one becomes ``ICGx3``, and any other net's far loads go to
+a new buffer halfway (``BUFx12f`` on a clock net, ``BUFx6f`` on a data
+net). On slice-route-12 that was 19 nets: 17 buffers and the two gates. The
+round routed 25 changed nets again and, after one ``DRT-1231`` retry, the
+wires of 650 neighbouring nets. Its detailed route (6 threads) went::
+
+   pass      0       1      2      3      4      5      6      7      8      9      10
+   markers   11,070  5,706  5,057  3,981  3,513  3,250  3,003  2,872  2,828  2,777  2,707
+
+in 56 minutes, about 4 to 7 minutes a pass, and was stopped: from the sixth
+pass on it removed under 150 markers a pass. It wrote no database, and its
+timing was not measured. Even 19 edits reach 650 nets in the strip, and the
+route then needs most of the passes of the full one. The round stays in the
+script behind its switch, so that the run can be repeated.

@@ -82,16 +82,26 @@ proc clock_hang {buffer pin candidates x y target} {
 # The nets are ranked by clock_ranked for rank_target, and the best few are
 # each tried and measured at the pin. Returns the net's candidate and its
 # miss in ps.
+# Where the level sets CLOCK_NET_SLEW (ps at the slow corner), a net that the
+# new load takes over it is taken only if every other is too: at the top,
+# gates hung on the leaves near u_select took four leaf nets to 94 to 110 ps
+# (top-route-17).
 proc clock_hang_term {term pin candidates x y target rank_target} {
   set best {}
   set best_error 1e12
+  set limit [expr {[info exists ::env(CLOCK_NET_SLEW)] && $::env(CLOCK_NET_SLEW) ne "" ? $::env(CLOCK_NET_SLEW) : ""}]
   foreach candidate [lrange [clock_ranked $candidates $x $y $rank_target] 0 5] {
     $term disconnect
     $term connect [lindex $candidate 0]
     estimate_parasitics -placement
-    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    set error $miss
+    if {$limit ne "" && [clock_net_slew [lindex $candidate 0]] > $limit} {
+      set error [expr {$error + 1000.0}]
+    }
     if {$error < $best_error} {
       set best_error $error
+      set best_miss $miss
       set best $candidate
     }
     if {$error < 8.0} {
@@ -100,7 +110,19 @@ proc clock_hang_term {term pin candidates x y target rank_target} {
   }
   $term disconnect
   $term connect [lindex $best 0]
-  return [list $best $best_error]
+  return [list $best $best_miss]
+}
+
+# Slowest transition at a load of a net, in ps at the slow corner
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
 }
 
 # Clock pins of the core_clk registers

@@ -6,6 +6,16 @@
 # them again, globally and then in detail.
 
 source $::env(MTR_FLOW)/common/query.tcl
+source $::env(MTR_FLOW)/common/clock_hang.tcl
+
+# Keep the router's database, as 5_2_route_drt.odb, when the ECO runs in the
+# detailed route's session, so that make slice-eco or top-eco can run the
+# rounds again from it
+proc eco_keep_router_database {} {
+  if {![info exists ::env(ECO_INPUT)]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+  }
+}
 
 # Extract the routed wires and time every corner with them
 # The extraction runs in a session of its own (eco_extract.tcl). A session
@@ -278,18 +288,6 @@ proc eco_free_pin {name} {
 
 # Timing figures and threshold-flavour repairs on routed wires
 
-# Signal pin slews of one clock net at SS, worst first
-proc eco_clock_net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
 # Slack per corner, data slews and the slowest clock net
 proc eco_report {label} {
   foreach corner $::env(CORNERS) {
@@ -306,7 +304,7 @@ proc eco_report {label} {
   set worst 0.0
   set worst_net ""
   foreach net [sta::find_all_clk_nets] {
-    set slew [eco_clock_net_slew $net]
+    set slew [clock_net_slew $net]
     if {$slew > $worst} {
       set worst $slew
       set worst_net [$net getName]
@@ -457,12 +455,36 @@ proc eco_driver {net} {
   return ""
 }
 
+# The loads on the farther side of the driver, along the axis on which the
+# loads spread most
+proc eco_far_side {driver loads} {
+  lassign [eco_center $driver] dx dy
+  set xs {}
+  set ys {}
+  foreach pin $loads {
+    lassign [eco_center [[sta::sta_to_db_pin $pin] getInst]] lx ly
+    lappend xs [expr {$lx - $dx}]
+    lappend ys [expr {$ly - $dy}]
+  }
+  set offsets [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? $xs : $ys}]
+  set low [expr {-[tcl::mathfunc::min {*}$offsets]}]
+  set high [tcl::mathfunc::max {*}$offsets]
+  set side {}
+  foreach pin $loads offset $offsets {
+    if {($high >= $low && $offset > 0) || ($high < $low && $offset < 0)} {
+      lappend side $pin
+    }
+  }
+  return $side
+}
+
 # Split a slow clock net with a new buffer
 # A clock gate's output gets the buffer beside the gate, which then drives
 # the long wire. Any other net keeps its nearer loads, and its farther ones,
 # those over half the farthest load's distance from the driver, move to a
 # buffer halfway between the driver and their centre.
-proc eco_split_clock_net {net master index} {
+proc eco_split_clock_net {net master index {prefix eco_clk}} {
   set driver [eco_driver $net]
   if {$driver eq ""} {
     return 0
@@ -500,12 +522,32 @@ proc eco_split_clock_net {net master index} {
     }
     set x [expr {int(($dx + $sx / [llength $far]) / 2)}]
     set y [expr {int(($dy + $sy / [llength $far]) / 2)}]
+    # Far loads on both sides of the driver: the farther side alone moves,
+    # along the axis on which they spread most, and a later pass takes the
+    # other side
+    if {[to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] < 5.0} {
+      set side [eco_far_side $driver $far]
+      if {[llength $side] == 0 || [llength $side] == [llength $far]} {
+        puts [format "%s: %s (%.1f ps) is left: its loads lie around its driver" $prefix [$net getName] [clock_net_slew $net]]
+        return 0
+      }
+      set far $side
+      set sx 0.0
+      set sy 0.0
+      foreach pin $far {
+        lassign [eco_center [[sta::sta_to_db_pin $pin] getInst]] lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+      }
+      set x [expr {int(($dx + $sx / [llength $far]) / 2)}]
+      set y [expr {int(($dy + $sy / [llength $far]) / 2)}]
+    }
   }
-  set slew [eco_clock_net_slew $net]
+  set slew [clock_net_slew $net]
   insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $far \
-    -location [list [to_microns $x] [to_microns $y]] -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-  puts [format "eco: %s (%.1f ps) gets eco_clkbuf_%d at (%.1f, %.1f) um for %d of %d loads" \
-    [$net getName] $slew $index [to_microns $x] [to_microns $y] [llength $far] [llength $loads]]
+    -location [list [to_microns $x] [to_microns $y]] -buffer_name ${prefix}buf_$index -net_name ${prefix}net_$index
+  puts [format "%s: %s (%.1f ps) gets %sbuf_%d at (%.1f, %.1f) um for %d of %d loads" \
+    $prefix [$net getName] $slew $prefix $index [to_microns $x] [to_microns $y] [llength $far] [llength $loads]]
   return 1
 }
 
@@ -514,12 +556,20 @@ proc eco_split_clock_net {net master index} {
 # (ECO_CLOCK_SLEW) is set below the 70 ps of the requirements.
 proc eco_clock_round {} {
   est::set_parasitics_src placement
-  set master [lindex [get_lib_cells */$::env(ECO_CLOCK_BUFFER)] 0]
-  set index 0
+  set index [clock_split_slow $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER) eco_clk 0]
+  puts "eco: $index clock buffers added"
+}
+
+# Split every clock net whose slowest load is over target ps, in up to four
+# passes, with buffers of the named master called PREFIXbuf_N from N = first
+# on; returns the next free index
+proc clock_split_slow {target buffer prefix first} {
+  set master [lindex [get_lib_cells */$buffer] 0]
+  set index $first
   for {set pass 1} {$pass <= 4} {incr pass} {
     set slow {}
     foreach net [sta::find_all_clk_nets] {
-      if {[eco_clock_net_slew $net] > $::env(ECO_CLOCK_SLEW)} {
+      if {[clock_net_slew $net] > $target} {
         lappend slow $net
       }
     }
@@ -527,8 +577,29 @@ proc eco_clock_round {} {
       break
     }
     foreach net $slow {
-      incr index [eco_split_clock_net $net $master $index]
+      incr index [eco_split_clock_net $net $master $index $prefix]
     }
   }
-  puts "eco: $index clock buffers added"
+  return $index
+}
+
+# Flavour swaps on the extracted wires
+proc eco_flavour_round {} {
+  eco_extract eco_flavours
+  eco_report "routed wires"
+  set places [eco_places]
+  eco_setup_flavours $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  eco_hold_flavours $::env(ECO_HOLD_MARGIN)
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] ||
+        [dict get $places $name] ne "[$inst getLocation] [$inst getOrient] [eco_footprint [$inst getMaster]]"} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "eco: $moved cells were added, moved or given another layout by the flavour round"
+  }
+  eco_report "after flavour swaps"
 }

@@ -53,3 +53,9 @@ export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
 export ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 export ECO_CLOCK_SLEW ?= 50
+# The slice's slew round (flow/mtr_slice/eco.tcl): a register clock pin over
+# the first or any other pin over the second, in ps at SS on the extracted
+# wires, marks its net. 75 ps at SS is about 60 ps at TT on the slice's
+# clock leaves; 140 ps keeps 10 ps under the 150 ps limit.
+export ECO_CLOCK_PIN_SLEW ?= 75
+export ECO_DATA_SLEW ?= 140
