@@ -45,11 +45,10 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_FLOW) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
-# The slice's ECO runs in its detailed route's session (POST_DETAIL_ROUTE_TCL
-# in flow/mtr_slice/config.mk). make slice-eco runs the same rounds alone on
-# a database that the router wrote, ECO_INPUT, into ECO_OUTPUT beside it, and
-# make top-eco the top's, which the top's flow does not run
-# (flow/mtr_top/config.mk).
+# Each level's ECO runs in its detailed route's session (POST_DETAIL_ROUTE_TCL
+# in the level's config.mk). make slice-eco and make top-eco run the same
+# rounds alone on a database that the router wrote, ECO_INPUT, into
+# ECO_OUTPUT beside it.
 ECO_INPUT ?= 5_2_route_drt.odb
 ECO_OUTPUT ?= 5_2_route_eco.odb
 slice-eco:

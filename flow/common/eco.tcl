@@ -34,6 +34,14 @@ proc eco_extract {name} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  # Port budgets count from the register whose clock is nearest the mean
+  # when the constraints are read (at_mean_arrival), so a level that sets
+  # ::eco_port_budgets reads them again on the extracted wires, as sign-off
+  # does
+  if {[info exists ::eco_port_budgets] && $::eco_port_budgets} {
+    set ::clock_tree_built 1
+    read_sdc $::env(MTR_SDC)
+  }
 }
 
 # A master's name without its threshold flavour

@@ -9,12 +9,24 @@
 # centre and drives them itself: its registers leave the net before the tree
 # is built and come back after it, and the gate is sized to its load.
 
-# Sizes by register count: at most 8, 16 and more
-set ::gate_direct_sizes {8 ICGx2_ASAP7_75t_R 16 ICGx3_ASAP7_75t_R 1000000 ICGx4_ASAP7_75t_R}
+source $::env(MTR_FLOW)/common/clock_hang.tcl
 
-# Before the tree: move each such gate and take its registers off its net
+# Sizes, weakest first
+# Each gate takes the first whose registers' clock slew at the slow corner,
+# on placement estimates, is at most GATE_DIRECT_SLEW ps. Sized by register
+# count alone (ICGx3 for 9 to 16), a gate's 15 registers spread over 43 um
+# saw 120.5 ps at TT in top-route-16 against 60 ps. The gates are sized
+# before the tree, since their clock pins load it. ICGx5 is the largest: the
+# DC sizes' clock pins take 5.9 fF against 2.2 fF, and 70 ICGx8DC hung on the
+# tree's leaves took them to 150 to 580 ps. A gate still too slow at ICGx5
+# gets a buffer beside it after the tree (CLOCK_NET_SLEW, post_cts.tcl).
+set ::gate_direct_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+
+# Before the tree: move each such gate, size it, and take its registers off
+# its net
 proc gate_direct_detach {max} {
   set ::gate_direct {}
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -47,6 +59,11 @@ proc gate_direct_detach {max} {
       incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     $inst setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+    lappend gates [list $inst $net $sinks]
+  }
+  gate_direct_size $gates
+  foreach record $gates {
+    lassign $record inst net sinks
     set names {}
     foreach term $sinks {
       lappend names [list [[$term getInst] getName] [[$term getMTerm] getName]]
@@ -57,25 +74,77 @@ proc gate_direct_detach {max} {
   puts "gate_direct: [llength $::gate_direct] clock gates drive their registers directly"
 }
 
-# After the tree: give each gate its registers back and size it
+# Size each gate to its registers, timed with the clocks propagated
+# With GATE_DIRECT_BUFFER set, each gate drives its registers through one
+# such buffer beside it (gate_direct_attach), so the gate itself stays the
+# smallest size.
+proc gate_direct_size {gates} {
+  if {![llength $gates]} {
+    return
+  }
+  if {[env_var_exists_and_non_empty GATE_DIRECT_BUFFER]} {
+    set master [[ord::get_db] findMaster [lindex $::gate_direct_sizes 0]]
+    foreach record $gates {
+      [lindex $record 0] swapMaster $master
+    }
+    puts "gate_direct: [llength $gates] gates at [lindex $::gate_direct_sizes 0], each to drive one $::env(GATE_DIRECT_BUFFER)"
+    return
+  }
+  set db [ord::get_db]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target $::env(GATE_DIRECT_SLEW)
+  set worst 0.0
+  set counts [dict create]
+  foreach record $gates {
+    lassign $record gate net sinks
+    set pins [lmap term $sinks {clock_pin [[$term getInst] getName] [[$term getMTerm] getName]}]
+    foreach master $::gate_direct_sizes {
+      $gate swapMaster [$db findMaster $master]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+      if {$slew <= $target} {
+        break
+      }
+    }
+    dict incr counts $master
+    set worst [expr {max($worst, $slew)}]
+  }
+  unset_propagated_clock [all_clocks]
+  puts [format "gate_direct: sizes %s, slowest register clock %.1f ps (target %s ps)" $counts $worst $target]
+}
+
+# After the tree: give each gate its registers back, through a buffer beside
+# it where GATE_DIRECT_BUFFER is set
+# Placement estimates at CLOCK_WIRE_RC put an ICGx5's 15 registers under
+# 65 ps at SS, but routed they saw up to 118 ps (88.1 ps at TT) in
+# top-route-19: their nets run on the thin layers, where the wires that the
+# figures were fitted to do not.
 proc gate_direct_attach {} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
   foreach record $::gate_direct {
     lassign $record gate_name net_name names
-    set gate [$block findInst $gate_name]
     set net [$block findNet $net_name]
     foreach pair $names {
       lassign $pair inst_name pin_name
       [[$block findInst $inst_name] findITerm $pin_name] connect $net
     }
-    foreach {count master} $::gate_direct_sizes {
-      if {[llength $names] <= $count} {
-        $gate swapMaster [$db findMaster $master]
-        break
-      }
-    }
   }
+  if {![env_var_exists_and_non_empty GATE_DIRECT_BUFFER]} {
+    return
+  }
+  estimate_parasitics -placement
+  set master [lindex [get_lib_cells */$::env(GATE_DIRECT_BUFFER)] 0]
+  set index 0
+  foreach record $::gate_direct {
+    lassign $record gate_name net_name names
+    set gate [$block findInst $gate_name]
+    lassign [[$gate findITerm GCLK] getAvgXY] ok x y
+    set pins [lmap pair $names {clock_pin {*}$pair}]
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name gate_direct_buf_$index -net_name gate_direct_net_$index
+    incr index
+  }
+  puts "gate_direct: $index gates drive their registers through one $::env(GATE_DIRECT_BUFFER) each"
 }
 
 # Hang each such gate's clock pin where its registers meet the tree's mean

@@ -13,6 +13,26 @@ set block [ord::get_db_block]
 set leaf_window 25.0
 set ::leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
+# The gates that drive their registers directly (gate_direct.tcl), and any
+# buffer beside one, are hung on the balanced tree afterwards by
+# gate_direct_balance, so balancing leaves them and their registers alone
+proc leaf_direct_gate {inst} {
+  return [expr {[info exists ::gate_direct] && [lsearch -exact -index 0 $::gate_direct [$inst getName]] >= 0}]
+}
+
+proc leaf_behind_direct_gate {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [leaf_direct_gate [$term getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Registers of core_clk by the buffer that drives their clock pin
 proc leaf_groups {} {
   set groups [dict create]
@@ -24,7 +44,7 @@ proc leaf_groups {} {
         set driver [$term getInst]
       }
     }
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && ![leaf_behind_direct_gate $driver]} {
       dict lappend groups [$driver getName] [get_property $pin arrival_max_rise]
     }
   }
@@ -55,7 +75,10 @@ proc gate_sink_arrivals {net depth} {
   return $arrivals
 }
 
-# Put a chain of BUFx4 stages, each about 20 ps at SS, in front of a pin
+# A chain stage's delay at SS, in ps (LEAF_STAGE_PS, or 20)
+set ::leaf_stage_ps [expr {[env_var_exists_and_non_empty LEAF_STAGE_PS] ? $::env(LEAF_STAGE_PS) : 20.0}]
+
+# Put a chain of BUFx4 stages in front of a pin
 proc leaf_chain {term count} {
   set block [ord::get_db_block]
   set inst [$term getInst]
@@ -110,13 +133,19 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
       continue
     }
+    # Only core_clk's gates: the mean is core_clk's, and top-route-16 had
+    # cfg_clk's issue gate delayed by 15 stages to it (cfg_clk skew 343.7 ps)
+    if {[leaf_direct_gate $inst] ||
+        [lsearch -exact [lmap clock [get_property [clock_pin [$inst getName] CLK] clocks] {get_name $clock}] core_clk] < 0} {
+      continue
+    }
     set arrivals [gate_sink_arrivals [$gclk getNet] 0]
     if {[llength $arrivals] == 0} {
       continue
     }
     set offset [expr {[leaf_mean $arrivals] - $mean}]
     if {$offset < -$leaf_window} {
-      leaf_chain [$inst findITerm CLK] [expr {max(1, round(-$offset / 20.0))}]
+      leaf_chain [$inst findITerm CLK] [expr {max(1, round(-$offset / $::leaf_stage_ps))}]
       incr gates
     }
   }
@@ -130,7 +159,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set offset [expr {[leaf_mean $arrivals] - $mean}]
     set input [[$buffer findITerm A] getNet]
     if {$offset < -$leaf_window} {
-      leaf_chain [$buffer findITerm A] [expr {max(1, round(-$offset / 20.0))}]
+      leaf_chain [$buffer findITerm A] [expr {max(1, round(-$offset / $::leaf_stage_ps))}]
       incr delayed
     } elseif {$offset > $leaf_window && [clock_free_net $input]} {
       # Feed the buffer from the ungated net that brings its input nearest

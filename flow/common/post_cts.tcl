@@ -5,19 +5,45 @@ set ::clock_tree_built 1
 read_sdc $::env(MTR_SDC)
 estimate_parasitics -placement
 
+source $::env(MTR_FLOW)/common/query.tcl
+source $::env(MTR_FLOW)/common/clock_hang.tcl
+
 # Give the gates that drive their registers directly their registers back
 if {[llength $::gate_direct]} {
   gate_direct_attach
   estimate_parasitics -placement
 }
 
-# Order the chains by clock leaf, and clock the slices and SRAMs
-source $::env(MTR_FLOW)/common/query.tcl
+# Split the tree's slow nets, where the level sets a target (CLOCK_NET_SLEW,
+# ps at the slow corner on placement estimates): the tree builder left a
+# 120 um net to seven leaf buffers at the top (top-route-16, 198 ps at SS)
+proc split_slow_clock_nets {label target} {
+  if {![env_var_exists_and_non_empty CLOCK_NET_SLEW]} {
+    return
+  }
+  set first [expr {[info exists ::clock_split_next] ? $::clock_split_next : 0}]
+  set ::clock_split_next [clock_split_slow $target [lindex $::env(CTS_BUF_LIST) 0] clock_split_ $first]
+  estimate_parasitics -placement
+  puts "clock_split: $label, [expr {$::clock_split_next - $first}] buffers"
+}
+if {[env_var_exists_and_non_empty CLOCK_NET_SLEW]} {
+  source $::env(MTR_FLOW)/common/eco.tcl
+}
+split_slow_clock_nets "after the tree" [expr {[env_var_exists_and_non_empty CLOCK_NET_SLEW] ? $::env(CLOCK_NET_SLEW) : 0}]
+
+# Order the chains by clock leaf, balance the leaves, hang the directly
+# driving gates where their registers meet the balanced mean, and clock the
+# slices and SRAMs
 source $::env(MTR_FLOW)/common/scan_reorder.tcl
-source $::env(MTR_FLOW)/common/clock_hang.tcl
-gate_direct_balance
 if {[env_var_equals LEAF_BALANCE 1]} {
   source $::env(MTR_FLOW)/common/leaf_balance.tcl
+}
+gate_direct_balance
+# Only nets that balancing left near the 150 ps limit are split again: each
+# split delays the loads that it moves, and in top-route-17 the second pass
+# put three buffers in front of some gates, 85 ps late
+if {[env_var_exists_and_non_empty CLOCK_NET_SLEW_LATE]} {
+  split_slow_clock_nets "after balancing" $::env(CLOCK_NET_SLEW_LATE)
 }
 source $::env(MTR_FLOW)/common/block_clock.tcl
 source $::env(MTR_FLOW)/common/sram_clock.tcl

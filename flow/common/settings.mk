@@ -25,7 +25,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Parasitics, with clock wires estimated on M5
+# Parasitics for the project's own timing scripts, with clock wires estimated
+# on M5 or at a level's CLOCK_WIRE_RC. The flow itself reads
+# LAYER_PARASITICS_FILE, which only the top sets (flow/mtr_top/config.mk): the
+# slice's flow, and its routed run, use the platform's figures.
 export SET_RC_TCL = $(MTR_FLOW)/common/set_rc.tcl
 
 # Clock tree

@@ -58,9 +58,33 @@ export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 # The builder spread the top's registers over 245 ps at SS; each far clock
 # leaf is moved towards the mean after the tree (flow/common/leaf_balance.tcl).
 export LEAF_BALANCE = 1
+# Each BUFx4 stage of its chains took 25.7 ps at SS on top-route-17's
+# extracted wires; counted at 20 ps, the chains overshot.
+export LEAF_STAGE_PS = 25
 # Gates with at most this many registers drive them without a tree of their
 # own (flow/common/gate_direct.tcl): u_select's 64 and the intake's mask gates.
 export GATE_DIRECT_MAX = 24
+# Each such gate takes the weakest size whose registers see this clock slew
+# at SS on placement estimates, for 60 ps at TT (top-route-16: 120.5 ps at TT
+# behind an ICGx3 with 15 registers).
+export GATE_DIRECT_SLEW = 60
+# Each such gate drives its registers through one buffer beside it
+# (top-route-19: up to 88.1 ps at TT on 581 clock pins without it).
+export GATE_DIRECT_BUFFER = BUFx12f_ASAP7_75t_L
+# Clock nets slower than this at SS after the tree are split, and the gates
+# are hung on nets that stay under it (flow/common/post_cts.tcl), against
+# 70 ps at SS. After leaf balancing, only nets over the second are split.
+export CLOCK_NET_SLEW = 65
+export CLOCK_NET_SLEW_LATE = 110
+# Clock wires at the figures that make placement estimates match the routed
+# tree of top-route-16 (runs/top_floorplan.rst, Clock estimates): register
+# mean 529.6 ps against 531.4 ps extracted at SS, slice clock pins 290 ps
+# against 287 to 290 ps. The flow reads its layer figures from
+# LAYER_PARASITICS_FILE, and without it the platform's clock wire figures
+# (51.4 ohm/um, 0.145 fF/um) put top-route-17's gated registers 80 ps after
+# the rest once estimated at these.
+export CLOCK_WIRE_RC = 0.0193 0.120
+export LAYER_PARASITICS_FILE = $(MTR_FLOW)/common/set_rc.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -73,12 +97,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_layers.tcl
 # More congestion iterations than the stock 30: with the north pins spread,
 # the route ended 30 iterations with 8 overflow, all on one register-port net.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# Clock path delays scaled by the extracted-to-estimated ratio while the
+# route's repairs run (flow/mtr_top/grt_layers.tcl): 531.4 / 599.7 ps at the
+# registers and 288 / 318 ps at the slices in top-route-16.
+export GRT_CLOCK_SCALE = 0.89
 export POST_GLOBAL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/grt_restore.tcl
 
-# ECO on the routed database (flow/mtr_top/eco.tcl, make top-eco)
-# It is not the flow's POST_DETAIL_ROUTE_TCL: on top-route-16 its detailed
-# route ended its 64 iterations with 591 markers in the spine's west end
-# (runs/top_floorplan.rst).
+# ECO on the routed database (flow/mtr_top/eco.tcl)
+# It runs in the detailed route's session, after the router, so that
+# 5_2_route.odb holds the mended route. Its default round swaps threshold
+# flavours only and routes nothing: the round that buffers and routes again
+# (ECO_REPAIR_ROUND=1) ended its detailed route on top-route-16 with 591
+# markers in the spine's west end (runs/top_floorplan.rst).
+export POST_DETAIL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/eco.tcl
 
 # The slice's layout is merged into the top's GDS. The fakerams have no
 # layout of their own in the kit, so their cells stay empty.

@@ -35,3 +35,21 @@ if {[info commands ::mtr_stock_detailed_placement] eq ""} {
     ::mtr_stock_detailed_placement {*}$args
   }
 }
+
+# Time the clock tree as routed during the route's repairs
+# The route's estimates put the top's clock nets at 1.42 times the extracted
+# capacitance and 1.28 times the resistance (signal nets 1.08 and 1.19), so
+# top-route-16 saw its registers' mean clock at 599.7 ps at SS against 531.4
+# ps extracted, and the slices' clock pins at 318 against 288 ps. Its hold
+# repair therefore saw the top's registers launch 38 ps later against the
+# slices than they did once routed (hold -32.1 ps at SS into the slices'
+# inputs). GRT_CLOCK_SCALE scales every delay on the clock paths by the
+# extracted-to-estimated ratio while the stage repairs; grt_restore.tcl puts
+# back the SDC's 5% derates (constraints/mtr_top.sdc) before the database is
+# written (runs/top_floorplan.rst, Clock estimates).
+if {[env_var_exists_and_non_empty GRT_CLOCK_SCALE]} {
+  foreach {side base} {-early 0.95 -late 1.05} {
+    set_timing_derate $side -clock -cell_delay [expr {$base * $::env(GRT_CLOCK_SCALE)}]
+    set_timing_derate $side -clock -net_delay [expr {$base * $::env(GRT_CLOCK_SCALE)}]
+  }
+}

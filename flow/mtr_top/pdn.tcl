@@ -10,16 +10,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and low straps for the top's own cells, M7 to M9 over everything
 # M8 and M9 carry the supply from the bump pads, and their width is set by the
-# top's 2% drop share over the slices (doc/plan.rst, Power). The cut pitches
-# keep V6 and V8 within the deck's spacing.
+# top's 2% drop share over the slices (doc/plan.rst, Power): 2.0 um is the
+# layers' widest, so the pitch went from 6.4 to 6.08 um, with the 1.0 um that
+# the layers need between wide straps and 0.04 um to spare, after top-route-16
+# dropped 2.007% on VDD. The cut pitches keep V6 and V8 within the deck's
+# spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
