@@ -9,11 +9,12 @@ to the SerDes quad's PLL. The ports and registers are specified in
 :doc:`interface`, and the floorplan and clocking are derived in :doc:`plan`.
 
 Neither level is signed off yet. The figures below come from runs
-slice-route-12 after its ECO and top-route-16 (Rev A), which route and pass
-DRC and LVS; ``signoff`` leaves the slice OPEN on clock-pin and data slews
-and the top OPEN on setup, hold, slews, clocks and its VDD drop
-(``signoff/pending``). ``make handoff HANDOFF_REVS=a`` wrote their files at
-commit d67840d. Rev B, the hold and transition ECO, has not been built yet.
+slice-route-12 after its ECO and top-route-20 (Rev A), which route and pass
+DRC and LVS; ``signoff`` leaves the slice OPEN on clock-pin and data slews,
+and the top OPEN only because the slice is (``signoff/pending``). ``make
+handoff HANDOFF_REVS=a`` wrote the files of slice-route-12 and top-route-16
+at commit d67840d; it has not been run on top-route-20. Rev B, the hold and
+transition ECO, has not been built yet.
 
 Hand-off files
 --------------
@@ -108,7 +109,7 @@ change with the layout.
 .. Values from the layout. Change them here when a new run is handed off.
 
 .. |slice_run| replace:: slice-route-12
-.. |top_run| replace:: top-route-16
+.. |top_run| replace:: top-route-20
 .. |slice_die| replace:: 109.998 x 116.1 um
 .. |slice_core| replace:: (0.216, 0.27) to (109.782, 115.83) um
 .. |slice_pins| replace:: 319 on M5, x 0.72 to 107.02 um
@@ -120,16 +121,16 @@ change with the layout.
 .. |top_south| replace:: 264 on M7, x 333.01 to 374.86 um
 .. |top_north| replace:: 106 on M7, x 247.70 to 333.46 um
 .. |top_clock_pins| replace:: ``core_clk`` at y 111.52 um (west), ``cfg_clk`` at x 333.46 um (north)
-.. |top_supply| replace:: 61 M9 straps for VDD and 62 for VSS
+.. |top_supply| replace:: 65 M9 straps for each net
 .. |keepout| replace:: x 335.98 to 395.98 um, y 222.97 to 272.97 um
 .. |slice_insertion| replace:: 303.2 ps
 .. |slice_lead| replace:: 70.4 ps at FF, 131.0 ps at SS
-.. |top_insertion| replace:: 500.5 ps at SS, 311.0 ps at FF
-.. |top_skew| replace:: 202.4 ps at SS, 116.6 ps at FF
-.. |cfg_insertion| replace:: 380.1 ps at SS, 227.2 ps at FF (skew 343.7 ps at SS)
-.. |top_lead| replace:: 66.6 ps at FF, 118.6 ps at SS
+.. |top_insertion| replace:: 436.9 ps at SS, 276.4 ps at FF
+.. |top_skew| replace:: 112.7 ps at SS, 77.0 ps at FF
+.. |cfg_insertion| replace:: 180.2 ps at SS, 114.8 ps at FF (skew 3.7 ps at SS)
+.. |top_lead| replace:: 86.2 ps at FF, 145.6 ps at SS
 .. |slice_ir| replace:: 0.22% (1.54 mV)
-.. |top_ir| replace:: 2.007% on VDD, the worse rail (VSS within 2%)
+.. |top_ir| replace:: 1.86% on VSS, the worse rail (VDD 1.85%)
 
 .. list-table::
    :header-rows: 1
@@ -300,12 +301,12 @@ of the levels add, the share is 1% for the slice and 2% for the top.
      - |slice_run|, full ``signoff`` run, ideal supplies on the M6 pins
    * - ``mtr_top``
      - 2%
-     - |top_ir| (listed misses)
+     - |top_ir|
      - |top_run|, full ``signoff`` run, fed at the bump pads below
 
 The top's figures assume bump pads of 16 um on a 40 um pitch for each rail,
 the two rails offset by half a pitch, each feeding every M9 strap of its net
-that it covers (the ``[power]`` sources of ``signoff/mtr_top.toml``, 189
+that it covers (the ``[power]`` sources of ``signoff/mtr_top.toml``, 210
 VDD and 162 VSS points, generated for the present die by ``make
 ir-sources``). Your bump map must feed the grid at least that densely. The SRAM
 powers of the analysis are the specification's, 9 mW for each 256x128,
@@ -323,8 +324,7 @@ own tree, and the top clocks each slice pin early by the slice's insertion,
 so that the slice's registers meet the top's mean arrival. That insertion is
 the mean arrival that the slice views record. The routed views of
 |slice_run| record |slice_insertion| at SS, and the tree of |top_run| was
-built to 352.7 ps from views of the same slice's clock-tree database
-(``runs/top_cts.rst``).
+built to them.
 
 The top's registers see ``core_clk`` |top_insertion| after the pin, with a
 skew of |top_skew|, and ``cfg_clk`` |cfg_insertion| (|top_run|). Clock the

@@ -455,6 +455,17 @@ pitch, which gives each rail 31% of the layer instead of 20% and lowers the
 mesh's resistance by about 1.56. The pad list must be generated again whenever the die
 changes.
 
+On the redrawn top (top-route-16) VDD still dropped 2.007% against the 2%
+share, worst at ``g_slice[1]``'s supply pins 7 um from a pad, while VSS
+dropped 1.70%. Of the power lost in the straps' wires, M6 (mostly the
+slices' supply pins) took about 52% and the top's M8 and M9 straps about
+42% (summed from the drop analysis's segment currents and each layer's
+sheet resistance, with M6 taken at the top's 0.288 um strap width; the
+vias' share was not counted). M8 and M9 are at their widest, 2.0 um, so their
+pitch goes from 6.4 to 6.08 um, with the 1.0 um the layers need between
+wide straps and 0.04 um to spare: 5% more of each layer for each rail. The
+pad list was generated again for the new straps (``make ir-sources``).
+
 Hold and Vt budgets
 -------------------
 

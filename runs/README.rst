@@ -571,6 +571,65 @@ not give.
      - 0 after 8 iterations (33 minutes)
      - 2,608.1 final
      - ``top_floorplan.rst``
+   * - slice-eco-3
+     - ``mtr_slice``
+     - slice-route-12's router database
+     - ECO slew round (17 buffers, two gates resized), detailed route
+       stopped after 11 passes
+     - -
+     - -
+     - -
+     - -
+     - 2,707 after 11 passes (11,070 after the first)
+     - -
+     - ``slice_route.rst``
+   * - top-route-17
+     - ``mtr_top``
+     - a12ca7b, top-route-16's placement, final slice views, 8 threads
+     - GDS; ``signoff --only slack,clocks,electrical,ir``; ECO rerun
+     - +0.2 at global route (clock scaled); -22.5 in ``signoff``
+     - -
+     - +5.3 at global route; -25.4 in ``signoff``
+     - 0
+     - 0 after 9 iterations (37 minutes)
+     - -
+     - ``top_floorplan.rst``
+   * - top-route-18
+     - ``mtr_top``
+     - a12ca7b, placed again (M8 and M9 pitch 6.08 um), 8 threads
+     - GDS with the flavour ECO; ``signoff --only
+       slack,clocks,electrical,ir``; ECO rerun
+     - +4.9 at global route; -18.8 in ``signoff``
+     - -
+     - +5.6 at global route; -1.6 in ``signoff``
+     - 0
+     - 0 after 9 iterations (35 minutes)
+     - -
+     - ``top_floorplan.rst``
+   * - top-route-19
+     - ``mtr_top``
+     - a12ca7b, top-route-18's placement, 8 threads
+     - GDS with the flavour ECO; full ``signoff`` run (a copy of the
+       configuration, not recorded)
+     - met at global route; +11.2 in ``signoff``
+     - 0
+     - +5.1 at global route; -12.0 in ``signoff``
+     - 0
+     - 0 after 8 iterations (34 minutes)
+     - 2,480.4 (``signoff``)
+     - ``top_floorplan.rst``
+   * - top-route-20
+     - ``mtr_top``
+     - a12ca7b, top-route-18's placement, 8 threads
+     - GDS with the flavour ECO; full ``signoff`` run, check targets,
+       clock report, flat timing
+     - +2.3 at global route; +16.5 in ``signoff``
+     - 0
+     - +5.0 at global route; +2.6 in ``signoff``
+     - 0
+     - 0 after 6 iterations (33 minutes)
+     - 2,498.1 (``signoff``)
+     - ``top_floorplan.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn

@@ -235,3 +235,315 @@ them at x 20 to 40 um, y 120 to 140 um at the spine's west end: M2
 end-of-line keep-outs, spacings and shorts. The result was not kept: the
 top's database is the router's, as signed off above, and the flow does not
 run the ECO (``flow/mtr_top/config.mk``).
+
+Clock estimates
+---------------
+
+top-route-16's routed clock ran earlier than the flow had estimated, and
+unevenly. At SS, with ``sta`` on the flow's estimates and on its extracted
+wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - placement estimate (M5)
+     - global-route estimate
+     - extracted
+   * - registers' mean clock arrival
+     - 574.3 ps
+     - 599.7 ps
+     - 531.4 ps
+   * - slices' clock pins
+     - 308 ps
+     - 314 to 322 ps
+     - 287 to 290 ps
+
+Per net, the global-route estimate gave the clock nets 1.42 times the
+extracted capacitance and 1.28 times the resistance, against 1.08 and 1.19
+for signal nets (``estimate_parasitics -global_routing -spef_file`` against
+the final SPEF, nets over 2 fF). The tree was balanced on placement
+estimates, so the top's registers, whose tree is long, were estimated 45 ps
+later than the slices' clock pins, whose chain of buffers is short, and the
+global route's repairs saw them launch 38 ps later still. Once routed, the
+slices' registers fired about 48 ps after the top's mean: the slices'
+outputs lost setup (``lk_rsp_valid`` into ``u_rsp_xbar``, -42.9 ps) and
+their inputs lost hold (-32.1 ps at SS).
+
+Placement estimates with clock wires at 0.0193 kohm/um and 0.120 fF/um
+gave a mean of 529.6 ps and slice pins at 290 ps, within 3 ps of the
+extracted figures, and the top's flow now estimates its clock at those
+figures (``CLOCK_WIRE_RC`` in ``flow/mtr_top/config.mk``). Scaling every
+delay on the clock paths by 0.89 brought the global-route estimate to 532.1
+ps and 288 to 293 ps; the top's global route repairs with that scale and
+puts the SDC's derates back before its database is written
+(``GRT_CLOCK_SCALE``, ``flow/mtr_top/grt_layers.tcl`` and
+``grt_restore.tcl``). These are fits to one routed run, not a model of the
+extraction: per path, the placement estimates of top-route-17 still missed
+the extracted hold slack by up to 59 ps (below).
+
+top-route-17
+------------
+
+top-route-16's placement, with the tree stage and the route's repairs
+changed:
+
+- each directly driving gate sized before the tree by its registers' clock
+  slew on placement estimates (``GATE_DIRECT_SLEW``), up to ``ICGx8DC``;
+- every clock net over 65 ps at SS after the tree split by a buffer for its
+  far loads, and again after leaf balancing (``CLOCK_NET_SLEW``,
+  ``flow/common/post_cts.tcl``);
+- the clock estimates above;
+- at the global route, after the stock repairs, ``repair_design`` and a hold
+  repair once more, since the setup repair removes buffers and had left a
+  70-load net at 198 ps (``flow/mtr_top/grt_restore.tcl``).
+
+The global route ended with no overflow (5.77% of the capacity, 307.4 mm);
+the flow's estimates gave setup +0.2 ps and hold +5.3 ps with the clock
+scaled. The detailed route went::
+
+   iteration   0       1      2      3    4   5   6   7   8
+   markers     11,662  3,197  2,724  244  61  19  14  14  0
+
+in 36 min 31 s on 8 threads (22.6 GB at its peak). ``signoff run`` on the
+result with ``--only slack,clocks,electrical,ir`` (a copy of
+``signoff/mtr_top.toml`` naming top-route-17's files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-16
+     - top-route-17
+   * - electrical
+     - 302 pins over 150 ps at SS
+     - passes
+   * - setup at SS
+     - -42.9 ps, 11 endpoints
+     - -22.5 ps, 59 endpoints (input ports through hold cells into
+       ``u_reach_intake``'s mask registers)
+   * - hold
+     - -32.1 ps at SS, -18.4 ps at FF, about 125 endpoints into the slices
+     - -30.8 ps at SS (16 endpoints inside ``u_select``), -25.4 ps at FF
+       (29, the worst ``u_reg_cdc``'s issue gate enable); the slices'
+       inputs pass
+   * - output hold at FF
+     - -6.2 ps, 1 endpoint
+     - -14.2 ps, 7 endpoints (``reg_rdata``)
+   * - clock-pin slew at TT
+     - 120.5 ps on 960 pins
+     - 76.4 ps on 13 pins
+   * - port-register skew at SS
+     - 85.0 ps
+     - 112.1 ps (``u_select`` registers late)
+   * - VDD drop
+     - 2.007%
+     - 2.007% (same grid)
+
+Three causes showed in the paths:
+
+- The second split pass, after leaf balancing, split leaf nets to which
+  ``gate_direct_balance`` had hung several gates; some gates ended three
+  split buffers down, about 85 ps late. Their registers fail hold from
+  ``u_select``'s own registers and set the port skew.
+- Leaf balancing delayed ``cfg_clk``'s issue gate to ``core_clk``'s register
+  mean, with 15 ``BUFx4`` stages, as its gate loop took every gate. The gate
+  then clocks 290 ps after the ``cfg_clk`` register that drives its enable
+  (hold -25.4 ps at FF), and the same was behind top-route-16's ``cfg_clk``
+  skew of 343.7 ps.
+- ``ICGx8DC`` has a 5.9 fF clock pin against 2.2 fF for ``ICGx5``; 62 of them
+  hung on the tree's leaves loaded them.
+
+The flavour-only ECO (``flow/mtr_top/eco.tcl``, now the top's
+``POST_DETAIL_ROUTE_TCL``) run on top-route-17's router database (4
+threads) swapped 196 cells to a faster flavour and slowed 69, with no cell
+moved: on its own extraction setup went from -18.9 to +5.2 ps at SS, hold
+from -30.8 to +5.6 ps at SS and from -25.4 to -12.9 ps at FF (5 endpoints
+left).
+
+top-route-18
+------------
+
+top-route-17's settings with four changes, placed again since the grid
+changed:
+
+- the directly driving gates sized up to ``ICGx5`` only (all 72 took it,
+  103.7 ps before the tree), and a gate still over 65 ps after the tree gets
+  a ``BUFx12f`` beside it from the split pass (99 buffers in all);
+- the second split pass only over 110 ps, and gates hung only on nets that
+  stay under 65 ps (``clock_hang_term``);
+- leaf balancing takes only ``core_clk``'s gates;
+- M8 and M9 straps at a 6.08 um pitch instead of 6.4 (``doc/plan.rst``,
+  Power), with the pad list generated again.
+
+The tree stage repaired 791 hold misses with buffers. The global route
+ended with no overflow (5.73%); its repairs gave setup +4.9 ps and hold +5.6
+ps with the clock scaled. The detailed route went::
+
+   iteration   0       1      2      3    4   5  6  7  8
+   markers     12,199  3,355  2,881  416  41  6  5  5  0
+
+in 35 min 22 s on 8 threads (23.5 GB at its peak). The flavour ECO then ran
+in the route's session: 43 cells faster, 17 slower, setup -52.6 to +5.1 ps
+at SS, hold -6.0 to +10.0 ps at SS and -12.2 to -1.6 ps at FF on its own
+extraction. ``signoff run`` with ``--only slack,clocks,electrical,ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-18
+   * - electrical
+     - passes
+   * - ir
+     - passes: 1.849% on VDD, 1.860% on VSS (2.007% and 1.701% before)
+   * - setup at SS
+     - -18.8 ps, 32 endpoints, all ``reach_mask`` inputs through hold
+       cells into ``u_reach_intake``'s mask registers
+   * - hold
+     - -1.6 ps at FF, one scan path inside ``u_select``
+   * - clock-pin slew at TT
+     - 68.9 ps on 5 pins (``u_select`` registers)
+   * - port-register skew at SS
+     - 52.6 ps against 44.45 ps, 72 of 900 registers
+
+The ECO had read the constraints before the extraction. The port budgets
+count from the register whose clock is nearest the mean when the
+constraints are read (``at_mean_arrival``), so the ECO's reference register
+was chosen on estimated wires and sign-off's on extracted ones. With the
+constraints read again after each extraction (``::eco_port_budgets`` in
+``flow/mtr_top/eco.tcl``), ``make top-eco`` on top-route-18's router
+database found 45 endpoints short of setup at SS, as sign-off does, and
+swapped 193 cells faster and 15 slower: setup +5.1 ps at SS, hold +10.0 ps
+at SS and -1.6 ps at FF (the same scan path, whose only cell is its
+launching register).
+
+The flow's own tree stage had timed the clock on the platform's clock wire
+figures throughout: ORFS reads its layer figures from
+``LAYER_PARASITICS_FILE``, not from ``SET_RC_TCL``, so ``CLOCK_WIRE_RC``
+took no effect in top-route-17 and -18. On top-route-18's tree database,
+timed at ``CLOCK_WIRE_RC``, the registers behind the gates came 38 ps after
+the rest (580.6 against 542.7 ps on average), and on top-route-17's 80 ps.
+The top now sets ``LAYER_PARASITICS_FILE`` to ``flow/common/set_rc.tcl``;
+the slice's flow still uses the platform's figures, as its routed run did.
+
+top-route-19
+------------
+
+top-route-18's placement, with the tree stage timed at ``CLOCK_WIRE_RC``
+(``LAYER_PARASITICS_FILE``), the directly driving gates and the buffers
+beside them left out of leaf balancing and hung after it on the balanced
+mean, chain stages counted at 25 ps (``LEAF_STAGE_PS``), and the ECO reading
+the port budgets on its extraction. On the calibrated figures the tree
+builder made a much shorter tree: the registers' mean arrival was 436.9 ps
+before balancing (about 578 ps in top-route-18), balancing added 31 chain
+stages (369), the slices' clock 8 stages (40), and the gates hung within
+20.2 ps of the mean. The tree stage repaired 381 hold misses with buffers
+and the global route 78; the route had no overflow (5.64%, 300.1 mm). The
+detailed route went::
+
+   iteration   0       1      2      3    4   5   6   7
+   markers     11,505  2,975  2,565  272  48  13  13  0
+
+in 33 min 52 s on 8 threads (23.3 GB). The ECO found setup met (+11.2 ps
+at SS) and slowed 21 cells for hold: -4.4 to +9.3 ps at SS, -20.3 to -12.0
+ps at FF (2 endpoints left). ``signoff run --only slack,clocks,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-18
+     - top-route-19
+   * - setup at SS
+     - -18.8 ps, 32 endpoints
+     - +11.2 ps, passes
+   * - hold at FF
+     - -1.6 ps, 1 endpoint
+     - -12.0 ps, 2 endpoints (``u_select.s2_start_q`` into the entries'
+       start registers)
+   * - electrical
+     - passes
+     - passes
+   * - port-register skew at SS
+     - 52.6 ps, 72 of 900 registers
+     - 47.7 ps, 6 of 900 registers
+   * - clock-pin slew at TT
+     - 68.9 ps on 5 pins
+     - 88.1 ps on 581 pins
+
+On the calibrated figures an ``ICGx5`` for 15 registers estimated under
+65 ps at SS, so no buffer went beside the gates, but routed their nets
+reached 118 ps at SS: the gates' register nets run on the thin layers, and
+the figures were fitted to the tree's long nets, which do not. The next run
+gives every directly driving gate one ``BUFx12f`` beside it
+(``GATE_DIRECT_BUFFER``), as top-route-18's split pass had done for most of
+them.
+
+top-route-20
+------------
+
+top-route-19's settings with every directly driving gate an ``ICGx2`` that
+drives its registers through one ``BUFx12f`` beside it
+(``GATE_DIRECT_BUFFER``), on the same placement. The tree stage repaired
+402 hold misses with buffers, the global route 66; the global route had no
+overflow (5.65%, 300.9 mm), setup +2.3 ps and hold +5.0 ps with the clock
+scaled. The detailed route went::
+
+   iteration   0       1      2      3    4   5
+   markers     11,631  2,999  2,401  148  20  0
+
+in 32 min 55 s on 8 threads (23.4 GB). The ECO found setup met (+16.5 ps at
+SS) and slowed 8 cells for hold: -6.6 to +2.2 ps at FF. The final report
+gave setup +12.6 ps.
+
+``make check-targets-top``: SLVT 0.5% (75 cells), hold buffers 1.91% of the
+cell area (468, 465 of them ``HB4xp67``), keep-out, channels and pin edges
+clean, clock-net transition 86.0 ps at SS against 70 ps (FAIL, at
+``clkbuf_leaf_19_core_clk_root_regs/A``). ``make clock-report-top``:
+``core_clk`` insertion 436.9 ps on average at SS and skew 112.7 ps (202.4
+ps in top-route-16), ``cfg_clk`` skew 3.7 ps (343.7 ps), SRAM lead 86.2 ps
+at FF (at least 45) and hold on the SRAM pins +65.4 ps.
+
+Repeating the placement from top-route-18's floorplan with the committed
+settings (``LAYER_PARASITICS_FILE`` set) gave the same databases, checksum
+for checksum (``3_place.odb`` ``ae3e86a279a1``), so the clock figures do
+not reach the placement.
+
+``signoff run signoff/mtr_top.toml -j 13 --record`` (signoff 1.6d) on
+top-route-20 at commit 4e6cb2a, in 24 minutes::
+
+   SIGNOFF OPEN mtr_top (not signed off): 28 passed; open: levels; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-20
+   * - slack
+     - setup +16.5 ps at SS, +135.8 ps at TT, +193.7 ps at FF; hold +15.8
+       ps at SS, +10.5 ps at TT, +2.6 ps at FF (a slice's chain output into
+       a ``u_select`` scan input), in both modes
+   * - clocks
+     - clock-pin slew 53.6 ps at TT against 60 ps; port-register skew
+       43.3 ps at SS against 44.45 ps
+   * - electrical
+     - no pin over 150 ps; the worst 148.6 ps at SS (``reg_rdata[22]``)
+   * - ir
+     - 1.849% on VDD and 1.859% on VSS against 2%
+   * - drc, lvs, routing
+     - pass
+   * - levels
+     - open, because the slice is
+
+An earlier run of the same database failed only on the pending rows of
+``slack``, ``electrical``, ``clocks`` and ``ir``, under which nothing failed
+any more; those rows are removed, as is ``mtr_top_ir_split`` (``make
+check-targets-top``: top 1.86%, slice and top 2.08%). ``make flat-timing``
+with slice-route-12: ``func`` setup +16.4 ps at SS, hold +8.3 ps at SS and
+-8.2 ps at FF (TNS -13.5 ps) on a slice's chain output into a ``u_select``
+scan input across the boundary; ``shift`` hold +25.9 ps at SS and -5.4 ps
+at FF. The top's own run, on the slice's timing views, meets hold on that
+path by 2.6 ps; flat timing reads it about 11 ps worse.
+
