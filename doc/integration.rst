@@ -12,9 +12,9 @@ Neither level is signed off yet. The figures below come from runs
 slice-route-12 after its ECO and top-route-20 (Rev A), which route and pass
 DRC and LVS; ``signoff`` leaves the slice OPEN on clock-pin and data slews,
 and the top OPEN only because the slice is (``signoff/pending``). ``make
-handoff HANDOFF_REVS=a`` wrote the files of slice-route-12 and top-route-16
-at commit d67840d; it has not been run on top-route-20. Rev B, the hold and
-transition ECO, has not been built yet.
+handoff HANDOFF_REVS=a`` wrote their files at commit 3ceed23, and its
+outline file gives the pins and supply straps listed below. Rev B, the hold
+and transition ECO, has not been built yet.
 
 Hand-off files
 --------------
@@ -435,8 +435,8 @@ What was run
 ------------
 
 ``make handoff HANDOFF_REVS=a`` wrote Rev A from slice-route-12 after its
-ECO and top-route-16 at commit d67840d, 14 files for the slice and 9 for
-the top, each folder with its manifest; the slice's hand-off abstract and
+ECO and top-route-20 at commit 3ceed23 in about 6 minutes, 14 files for the
+slice and 9 for the top, each folder with its manifest; the slice's hand-off abstract and
 Liberty views equal the views that the top was built on. An earlier run on
 slice-route-11 and top-route-11 took 7 min 39 s on two threads, and there
 the hand-off SPEF of each level equalled the flow's ``6_final.spef`` apart
