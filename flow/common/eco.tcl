@@ -487,6 +487,19 @@ proc eco_far_side {driver loads} {
   return $side
 }
 
+# The point halfway between a driver and the centre of some of its loads
+proc eco_halfway {driver pins} {
+  lassign [eco_center $driver] dx dy
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [eco_center [[sta::sta_to_db_pin $pin] getInst]] lx ly
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+  return [list [expr {int(($dx + $sx / [llength $pins]) / 2)}] [expr {int(($dy + $sy / [llength $pins]) / 2)}]]
+}
+
 # Split a slow clock net with a new buffer
 # A clock gate's output gets the buffer beside the gate, which then drives
 # the long wire. Any other net keeps its nearer loads, and its farther ones,
@@ -517,19 +530,12 @@ proc eco_split_clock_net {net master index {prefix eco_clk}} {
       set farthest [expr {max($farthest, [eco_distance $driver [[sta::sta_to_db_pin $pin] getInst]])}]
     }
     set far {}
-    set sx 0.0
-    set sy 0.0
     foreach pin $loads {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {[eco_distance $driver $inst] > 0.5 * $farthest} {
+      if {[eco_distance $driver [[sta::sta_to_db_pin $pin] getInst]] > 0.5 * $farthest} {
         lappend far $pin
-        lassign [eco_center $inst] lx ly
-        set sx [expr {$sx + $lx}]
-        set sy [expr {$sy + $ly}]
       }
     }
-    set x [expr {int(($dx + $sx / [llength $far]) / 2)}]
-    set y [expr {int(($dy + $sy / [llength $far]) / 2)}]
+    lassign [eco_halfway $driver $far] x y
     # Far loads on both sides of the driver: the farther side alone moves,
     # along the axis on which they spread most, and a later pass takes the
     # other side
@@ -540,15 +546,7 @@ proc eco_split_clock_net {net master index {prefix eco_clk}} {
         return 0
       }
       set far $side
-      set sx 0.0
-      set sy 0.0
-      foreach pin $far {
-        lassign [eco_center [[sta::sta_to_db_pin $pin] getInst]] lx ly
-        set sx [expr {$sx + $lx}]
-        set sy [expr {$sy + $ly}]
-      }
-      set x [expr {int(($dx + $sx / [llength $far]) / 2)}]
-      set y [expr {int(($dy + $sy / [llength $far]) / 2)}]
+      lassign [eco_halfway $driver $far] x y
     }
   }
   set slew [clock_net_slew $net]

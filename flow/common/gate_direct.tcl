@@ -7,23 +7,22 @@
 # (runs/top_floorplan.rst). A gate with at most GATE_DIRECT_MAX registers,
 # and nothing but registers on its output, instead stands at its registers'
 # centre and drives them itself: its registers leave the net before the tree
-# is built and come back after it, and the gate is sized to its load.
+# is built and come back after it, through one buffer beside the gate.
 
 source $::env(MTR_FLOW)/common/clock_hang.tcl
 
-# Sizes, weakest first
-# Each gate takes the first whose registers' clock slew at the slow corner,
-# on placement estimates, is at most GATE_DIRECT_SLEW ps. Sized by register
-# count alone (ICGx3 for 9 to 16), a gate's 15 registers spread over 43 um
-# saw 120.5 ps at TT in top-route-16 against 60 ps. The gates are sized
-# before the tree, since their clock pins load it. ICGx5 is the largest: the
-# DC sizes' clock pins take 5.9 fF against 2.2 fF, and 70 ICGx8DC hung on the
-# tree's leaves took them to 150 to 580 ps. A gate still too slow at ICGx5
-# gets a buffer beside it after the tree (CLOCK_NET_SLEW, post_cts.tcl).
-set ::gate_direct_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+# Each gate is an ICGx2 that drives its registers through one
+# GATE_DIRECT_BUFFER beside it. Sized by register count alone (ICGx3 for 9 to
+# 16), a gate's 15 registers spread over 43 um saw 120.5 ps at TT in
+# top-route-16 against 60 ps; ICGx8DC's 5.9 fF clock pins hung on the tree's
+# leaves took them to 150 to 580 ps (top-route-17); and ICGx5, sized by its
+# registers' slew on placement estimates, still gave 88.1 ps at TT on 581
+# pins once routed (top-route-19). The gates are sized before the tree,
+# since their clock pins load it.
+set ::gate_direct_master ICGx2_ASAP7_75t_R
 
-# Before the tree: move each such gate, size it, and take its registers off
-# its net
+# Before the tree: move each such gate, make it an ICGx2, and take its
+# registers off its net
 proc gate_direct_detach {max} {
   set ::gate_direct {}
   set gates {}
@@ -74,51 +73,16 @@ proc gate_direct_detach {max} {
   puts "gate_direct: [llength $::gate_direct] clock gates drive their registers directly"
 }
 
-# Size each gate to its registers, timed with the clocks propagated
-# With GATE_DIRECT_BUFFER set, each gate drives its registers through one
-# such buffer beside it (gate_direct_attach), so the gate itself stays the
-# smallest size.
 proc gate_direct_size {gates} {
-  if {![llength $gates]} {
-    return
-  }
-  if {[env_var_exists_and_non_empty GATE_DIRECT_BUFFER]} {
-    set master [[ord::get_db] findMaster [lindex $::gate_direct_sizes 0]]
-    foreach record $gates {
-      [lindex $record 0] swapMaster $master
-    }
-    puts "gate_direct: [llength $gates] gates at [lindex $::gate_direct_sizes 0], each to drive one $::env(GATE_DIRECT_BUFFER)"
-    return
-  }
-  set db [ord::get_db]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set target $::env(GATE_DIRECT_SLEW)
-  set worst 0.0
-  set counts [dict create]
+  set master [[ord::get_db] findMaster $::gate_direct_master]
   foreach record $gates {
-    lassign $record gate net sinks
-    set pins [lmap term $sinks {clock_pin [[$term getInst] getName] [[$term getMTerm] getName]}]
-    foreach master $::gate_direct_sizes {
-      $gate swapMaster [$db findMaster $master]
-      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
-      if {$slew <= $target} {
-        break
-      }
-    }
-    dict incr counts $master
-    set worst [expr {max($worst, $slew)}]
+    [lindex $record 0] swapMaster $master
   }
-  unset_propagated_clock [all_clocks]
-  puts [format "gate_direct: sizes %s, slowest register clock %.1f ps (target %s ps)" $counts $worst $target]
+  puts "gate_direct: [llength $gates] gates at $::gate_direct_master, each to drive one $::env(GATE_DIRECT_BUFFER)"
 }
 
 # After the tree: give each gate its registers back, through a buffer beside
-# it where GATE_DIRECT_BUFFER is set
-# Placement estimates at CLOCK_WIRE_RC put an ICGx5's 15 registers under
-# 65 ps at SS, but routed they saw up to 118 ps (88.1 ps at TT) in
-# top-route-19: their nets run on the thin layers, where the wires that the
-# figures were fitted to do not.
+# it
 proc gate_direct_attach {} {
   set block [ord::get_db_block]
   foreach record $::gate_direct {
@@ -128,9 +92,6 @@ proc gate_direct_attach {} {
       lassign $pair inst_name pin_name
       [[$block findInst $inst_name] findITerm $pin_name] connect $net
     }
-  }
-  if {![env_var_exists_and_non_empty GATE_DIRECT_BUFFER]} {
-    return
   }
   estimate_parasitics -placement
   set master [lindex [get_lib_cells */$::env(GATE_DIRECT_BUFFER)] 0]

@@ -18,9 +18,6 @@ if {[llength $::gate_direct]} {
 # ps at the slow corner on placement estimates): the tree builder left a
 # 120 um net to seven leaf buffers at the top (top-route-16, 198 ps at SS)
 proc split_slow_clock_nets {label target} {
-  if {![env_var_exists_and_non_empty CLOCK_NET_SLEW]} {
-    return
-  }
   set first [expr {[info exists ::clock_split_next] ? $::clock_split_next : 0}]
   set ::clock_split_next [clock_split_slow $target [lindex $::env(CTS_BUF_LIST) 0] clock_split_ $first]
   estimate_parasitics -placement
@@ -28,8 +25,8 @@ proc split_slow_clock_nets {label target} {
 }
 if {[env_var_exists_and_non_empty CLOCK_NET_SLEW]} {
   source $::env(MTR_FLOW)/common/eco.tcl
+  split_slow_clock_nets "after the tree" $::env(CLOCK_NET_SLEW)
 }
-split_slow_clock_nets "after the tree" [expr {[env_var_exists_and_non_empty CLOCK_NET_SLEW] ? $::env(CLOCK_NET_SLEW) : 0}]
 
 # Order the chains by clock leaf, balance the leaves, hang the directly
 # driving gates where their registers meet the balanced mean, and clock the

@@ -12,7 +12,6 @@
 # markers and was not converging, so it is not run by default.
 source $::env(MTR_FLOW)/common/eco.tcl
 eco_keep_router_database
-source $::env(MTR_FLOW)/common/clock_hang.tcl
 set_propagated_clock [all_clocks]
 
 # Slew, setup and hold on the extracted wires, after the clock round

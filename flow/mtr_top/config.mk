@@ -64,10 +64,6 @@ export LEAF_STAGE_PS = 25
 # Gates with at most this many registers drive them without a tree of their
 # own (flow/common/gate_direct.tcl): u_select's 64 and the intake's mask gates.
 export GATE_DIRECT_MAX = 24
-# Each such gate takes the weakest size whose registers see this clock slew
-# at SS on placement estimates, for 60 ps at TT (top-route-16: 120.5 ps at TT
-# behind an ICGx3 with 15 registers).
-export GATE_DIRECT_SLEW = 60
 # Each such gate drives its registers through one buffer beside it
 # (top-route-19: up to 88.1 ps at TT on 581 clock pins without it).
 export GATE_DIRECT_BUFFER = BUFx12f_ASAP7_75t_L

@@ -47,9 +47,12 @@ if {[info commands ::mtr_stock_detailed_placement] eq ""} {
 # extracted-to-estimated ratio while the stage repairs; grt_restore.tcl puts
 # back the SDC's 5% derates (constraints/mtr_top.sdc) before the database is
 # written (runs/top_floorplan.rst, Clock estimates).
-if {[env_var_exists_and_non_empty GRT_CLOCK_SCALE]} {
+proc ::grt_clock_derate {scale} {
   foreach {side base} {-early 0.95 -late 1.05} {
-    set_timing_derate $side -clock -cell_delay [expr {$base * $::env(GRT_CLOCK_SCALE)}]
-    set_timing_derate $side -clock -net_delay [expr {$base * $::env(GRT_CLOCK_SCALE)}]
+    set_timing_derate $side -clock -cell_delay [expr {$base * $scale}]
+    set_timing_derate $side -clock -net_delay [expr {$base * $scale}]
   }
+}
+if {[env_var_exists_and_non_empty GRT_CLOCK_SCALE]} {
+  grt_clock_derate $::env(GRT_CLOCK_SCALE)
 }

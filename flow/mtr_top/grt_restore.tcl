@@ -17,10 +17,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # The SDC's own derates on the clock paths again
 if {[env_var_exists_and_non_empty GRT_CLOCK_SCALE]} {
-  foreach {side base} {-early 0.95 -late 1.05} {
-    set_timing_derate $side -clock -cell_delay $base
-    set_timing_derate $side -clock -net_delay $base
-  }
+  grt_clock_derate 1.0
 }
 estimate_parasitics -global_routing
 report_worst_slack -min
