@@ -67,6 +67,10 @@ are estimated from placement, and all others keep their extracted wires.
 Fillers are removed first. The repairs then run in this order, each taking
 the cheapest fix first:
 
+0. The repairs below work to a signal slew of ``REVB_REPAIR_SLEW`` (92 ps)
+   rather than the constraints' 100 ps, because routed wires come out
+   slower than the estimates: on the top's first trial three nets that the
+   estimates put under 100 ps reached 110.4 ps (``runs/revb.rst``).
 1. The driver of every net with a slow signal pin is swapped to the next
    faster threshold flavour (R to L, L to SL), twice. The flavours of an
    ASAP7 cell share one layout, so these swaps move no pin and need no new
@@ -86,18 +90,32 @@ the cheapest fix first:
    it are removed, newest first.
 7. The resized and new cells alone are legalized, the wires of every net
    whose pins changed or moved are destroyed (``flow/common/eco.tcl``), and
-   incremental global routing ends.
+   incremental global routing ends, with the level's ECO hooks where it has
+   them (``flow/mtr_top/eco_hooks.tcl``: the top's layers and clock timing,
+   none of its route step's repairs, whose cells the budget would not
+   count).
 8. Every other signal wire is destroyed too, while the guides stay, and the
-   detailed route, filler placement and ``global_connect`` follow. The
+   detailed route follows. The
    detailed router leaves routed nets alone in its first iterations, and
    when it rips one up later it can find no access to its pins: a route of
    the changed nets alone stopped with DRT-1231 after 70 minutes. The whole
    slice therefore routes again on its guides, which takes about as long as
    its first detailed route.
+9. On the routed wires' extraction, with the constraints read again, a
+   round of threshold-flavour swaps mends what the estimates missed: the
+   drivers of slow nets first, then setup paths, then hold paths
+   (``revb_routed_round`` in ``eco/revb_repair.tcl``). No pin moves, so no
+   wire changes. Filler placement and ``global_connect`` follow.
+
+Each level bars the cells that its Rev A flow bars from the clock tree on
+(``FLOW_DONT_USE`` and ``TOP_DONT_USE`` in ``flow/flow.mk``), so the top's
+hold repairs may use the ``HB`` delay cells, as in Rev A.
 
 Registers, clock gates and macros are never resized, and no buffer goes on
 a clock net, so the clock tree's cells and sinks and the scan chains' cells
-stay where they are. Hold buffers may sit in a scan path, which leaves the
+stay where they are. A register that drives a slow net may take a faster
+threshold flavour of itself (steps 1 and 9), which has the same layout, pins
+and function; clock gates and macros keep their masters. Hold buffers may sit in a scan path, which leaves the
 chain's order as it was.
 
 .. list-table::
@@ -112,8 +130,11 @@ chain's order as it was.
        alone and reads input-port hold paths about 8 ps worse than the
        two-corner ECO session, because the port budgets count from the
        mean clock arrival of that corner.
+   * - ``REVB_REPAIR_SLEW``
+     - 92 ps
+     - signal slew that the repairs before the route work to
    * - ``REVB_SLEW_TARGET``
-     - 98 ps
+     - 90 ps
      - slew that an upsized driver must reach
    * - ``REVB_ADDED_PERCENT``
      - 1.9%
@@ -140,15 +161,16 @@ the clock tree, the pins, their order and the outline. Both configurations
 take their result folders from ``[vars]``, so that ``signoff run ... -D
 revb=FOLDER`` reads another run.
 
-Rev B's figures count once the slice's floorplan and the top have been
-rebuilt: the ECO then runs again on the new Rev A databases, and nothing in
-it depends on their layout.
+Rev B's figures count only on the final Rev A databases of both levels:
+nothing in the ECO depends on their layout, so it runs again whenever Rev
+A is rebuilt.
 
 Runs so far
 -----------
 
-The slice's ECO has been run on a copy of slice-route-11 (the 170 x
-144.99 um slice) in ``build/revb_dev``. Its last run was still in the whole
-slice's detailed route (14,021 violations at 20% of the first iteration)
-when this pass closed, so no Rev B database, count or sign-off figure exists
-yet. The top's ECO has not run to its end on any database.
+``runs/revb.rst`` records each Rev B run. The slice's ECO has not routed on
+any database: a route of its changed nets alone does not converge in the
+slice's strip, and the whole slice's route takes about 6 hours
+(``runs/slice_route.rst``). The top's ECO ran to its end once as a trial on
+top-route-22 with the Rev A slice's views (revb-top-trial-1), and the routed
+round, the repair slew and the top's barred cells come from what it showed.

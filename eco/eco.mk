@@ -12,16 +12,18 @@ REVB_TOP_RESULTS = $(REVB_TOP_WORK)/results/asap7/mtr_top/revb
 # The hold margin covers the 8 ps or so by which sign-off, timing the fast corner
 # alone, reads input-port hold paths worse than the two-corner ECO session does.
 export REVB_HOLD_MARGIN ?= 10
-export REVB_SLEW_TARGET ?= 98
+export REVB_SLEW_TARGET ?= 90
+export REVB_REPAIR_SLEW ?= 92
 export REVB_ADDED_PERCENT ?= 1.9
 export REVB_HOLD_RESERVE ?= 30
 export REVB_REROUTE_ALL ?= 1
 
-REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=revb NUM_CORES=$(REVB_THREADS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
-REVB_SLICE_FLOW = $(REVB_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_slice/config.mk \
+# Each level keeps its own cells barred, as in its Rev A flow: the top may
+# use the HB delay cells for hold.
+REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=revb NUM_CORES=$(REVB_THREADS)
+REVB_SLICE_FLOW = $(REVB_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/mtr_slice/config.mk \
   WORK_HOME=$(abspath $(REVB_SLICE_WORK)) MTR_SDC=$(CURDIR)/eco/mtr_slice_revb.sdc
-REVB_TOP_FLOW = $(REVB_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtr_top/config.mk \
+REVB_TOP_FLOW = $(REVB_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/mtr_top/config.mk \
   WORK_HOME=$(abspath $(REVB_TOP_WORK)) MTR_SDC=$(CURDIR)/eco/mtr_top_revb.sdc \
   SLICE_VIEWS=$(abspath $(REVB_VIEWS)) ADDITIONAL_GDS=$(abspath $(REVB_SLICE_RESULTS))/6_final.gds
 

@@ -11,6 +11,7 @@ read_sdc $::env(MTR_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+
 # Time Rev A's extracted wires at each corner
 # Nets that the ECO changes get placement estimates, and the others keep
 # their extracted wires. With no estimate source, repair_design would time
@@ -32,6 +33,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 set budget [expr {int(floor($instances * $::env(REVB_ADDED_PERCENT) / 100.0))}]
 puts "eco: $instances instances, at most $budget cells added ($::env(REVB_ADDED_PERCENT)%)"
 
+# The repairs before the route work to a tighter signal slew than the 100 ps
+# of the Rev B constraints (REVB_REPAIR_SLEW, ps): on the top's trial, three
+# high-fanout nets that the estimates put under 100 ps came out at up to
+# 110.4 ps on the routed wires. The routed round reads the constraints again.
+if {[env_var_exists_and_non_empty REVB_REPAIR_SLEW]} {
+  set_max_transition $::env(REVB_REPAIR_SLEW) [current_design]
+  puts "eco: repairs work to a signal slew of $::env(REVB_REPAIR_SLEW) ps"
+}
+
 remove_fillers
 
 # Swap slow drivers to faster flavours before the wires are taken
@@ -43,7 +53,18 @@ set swapped [revb_swap_flavours 2]
 # the nets that they make.
 set before [eco_signatures]
 source $::env(FASTROUTE_TCL)
-source_step_tcl PRE GLOBAL_ROUTE
+# A level's ECO rounds may name their own global-route hooks
+# (flow/<level>/eco_hooks.tcl): the top's route step repairs in its hooks,
+# and every cell that an ECO adds must count against its budget
+set hooks $::env(MTR_FLOW)/$::env(DESIGN_NAME)/eco_hooks.tcl
+if {[file exists $hooks]} {
+  source $hooks
+}
+if {[info exists ::eco_global_route_hooks]} {
+  uplevel #0 [lindex $::eco_global_route_hooks 0]
+} else {
+  source_step_tcl PRE GLOBAL_ROUTE
+}
 global_route -start_incremental
 set locked [eco_lock]
 
@@ -74,8 +95,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "eco: wires of $destroyed changed nets destroyed, $unwired signal nets without wires"
-global_route -end_incremental
-source_step_tcl POST GLOBAL_ROUTE
+# The changed nets may cross cells that the full route left at capacity, as
+# in the Rev A rounds; the detailed route mends what is left over (the top's
+# second trial stopped here with GRT-0116 without it)
+global_route -end_incremental -allow_congestion
+if {[info exists ::eco_global_route_hooks]} {
+  uplevel #0 [lindex $::eco_global_route_hooks 1]
+} else {
+  source_step_tcl POST GLOBAL_ROUTE
+}
 
 # Destroy every other wire too, keeping the guides
 # The detailed router leaves routed nets alone for its first iterations and
@@ -123,6 +151,10 @@ if {[catch {detailed_route {*}$route_args} message]} {
 }
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 check_antennas -report_file $::env(REPORTS_DIR)/5_revb_antennas.log
+
+# Mend setup, hold and slews on the routed wires by flavour swaps alone
+revb_routed_round
+write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

@@ -99,17 +99,52 @@ proc revb_replace {inst name} {
   replace_cell $inst [lindex [get_lib_cells */$name] 0]
 }
 
+# Driver of a net that may take a faster flavour
+# A register keeps its size, but another flavour of it has the same layout,
+# pins and function, so it stays the same sink of the same clock tree and
+# the same link of its scan chain. Clock gates and macros keep their
+# masters.
+proc revb_flavour_driver {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1 || [sta::is_clock $drivers]} {
+    return ""
+  }
+  set inst [get_cells -of_objects $drivers]
+  if {[regexp {^(ICG|fakeram)} [get_property $inst ref_name]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Faster flavour of a driver: a register's own flavours are taken even where
+# the list of barred cells names them, since that list keeps the repairs
+# from adding scan flip-flops, not a flip-flop from changing flavour
+proc revb_faster_driver {inst} {
+  set name [get_property $inst ref_name]
+  if {![regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+    return [revb_faster $name]
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $flavour]
+  if {$next eq "" || ![llength [get_lib_cells -quiet */$base$next]]} {
+    return ""
+  }
+  return $base$next
+}
+
 # Swap the drivers of slow nets to faster flavours
 proc revb_swap_flavours {passes} {
   set swapped 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set count 0
     foreach name [revb_slew_nets] {
-      set inst [revb_driver [get_nets $name]]
+      set inst [revb_flavour_driver [get_nets $name]]
       if {$inst eq ""} {
         continue
       }
-      set target [revb_faster [get_property $inst ref_name]]
+      set target [revb_faster_driver $inst]
       if {$target ne ""} {
         revb_replace $inst $target
         incr count
@@ -246,4 +281,26 @@ proc revb_figures {label} {
   }
   puts "eco: $label [llength $pins] signal pins over the slew limit, worst [format %.1f $worst] ps,\
     [sta::max_slew_violation_count] pins with clock pins"
+}
+
+# Mend on the routed wires by threshold-flavour swaps alone
+# The flavours of an ASAP7 cell share one layout, so no pin moves and every
+# wire stays. The round times the extraction of the routed wires and swaps
+# the slow nets' drivers first, then cells on setup paths, then cells on
+# hold paths. Registers, clock gates and macros keep their masters, as in
+# the other repairs.
+proc revb_routed_round {} {
+  set ::eco_keep_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fakeram)}
+  set ::eco_port_budgets 1
+  eco_extract revb_routed
+  revb_figures "Rev B routed"
+  set places [eco_places]
+  set swapped [revb_swap_flavours 2]
+  eco_setup_flavours $::env(ECO_SETUP_MARGIN) $::env(REVB_HOLD_MARGIN)
+  eco_hold_flavours $::env(REVB_HOLD_MARGIN)
+  set moved [llength [eco_changed_cells $places]]
+  if {$moved} {
+    error "eco: $moved cells were added, moved or given another layout by the routed round"
+  }
+  revb_figures "Rev B after flavour swaps"
 }

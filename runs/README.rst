@@ -681,6 +681,82 @@ not give.
      - 0 after 4 iterations (23 minutes)
      - 2,499.8 (``signoff``)
      - ``top_floorplan.rst``
+   * - slice-eco-probe
+     - ``mtr_slice``
+     - slice-route-12's router database, 4 threads
+     - detailed route with no edit (only the ``DRT-1231`` cell's and its
+       neighbours' 49 nets freed); stopped in its second iteration
+     - -
+     - -
+     - -
+     - -
+     - 451 after the first iteration, 200 at 90% of the second
+     - -
+     - ``slice_route.rst``
+   * - slice-eco-5
+     - ``mtr_slice``
+     - slice-route-12's router database, 8 threads
+     - slice-eco-4's edits; first route of 6 iterations, then a marker pass
+       freeing every net touching a marker (510 nets), up to 30 iterations;
+       stopped after the pass's tenth iteration
+     - -
+     - -
+     - -
+     - -
+     - 306 after the first route; 8,289 at the pass's first iteration, 696
+       after its tenth
+     - -
+     - ``slice_route.rst``
+   * - slice-eco-6
+     - ``mtr_slice``
+     - slice-route-12's router database, 8 threads
+     - slice-eco-4's edits, then the whole slice routed again on guides
+       drawn from its own wires; stopped after ten iterations
+     - -
+     - -
+     - -
+     - -
+     - 25,184 after the first iteration, 505 after the tenth
+     - -
+     - ``slice_route.rst``
+   * - revb-top-trial-1
+     - ``mtr_top``
+     - top-route-22's final database with the Rev A slice's views, 6
+       threads, commit 6c19040
+     - Rev B ECO to GDS (the route step's hook also added 1,505 buffers and
+       29 hold buffers, beyond the ECO's budget)
+     - -30.2 (Rev B, routed, extracted)
+     - -
+     - -3.6 (10 ps uncertainty)
+     - -
+     - 0 after 16 iterations (1 h 10 min)
+     - -
+     - ``revb.rst``
+   * - revb-top-trial-2
+     - ``mtr_top``
+     - as trial 1, 6 threads
+     - Rev B ECO with the routed flavour round, 92 ps repair slew, the top's
+       barred cells and its ECO hooks, to GDS
+     - met (routed, extracted)
+     - -
+     - met
+     - -
+     - 0 after 7 iterations (32 minutes)
+     - -
+     - ``revb.rst``
+   * - revb-top-trial-3
+     - ``mtr_top``
+     - as trial 1, 6 threads
+     - as trial 2, registers allowed a faster flavour; to GDS, cell count,
+       ``signoff run signoff/mtr_top_revb.toml`` with the Rev A slice's
+       views
+     - met (routed, extracted)
+     - -
+     - met
+     - -
+     - 0 after its route (32 minutes)
+     - -
+     - ``revb.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn

@@ -38,3 +38,127 @@ cells to the logic strip began its detailed route at over 16,000 markers
 (``runs/slice_route.rst``, slice-route-12's ECO), and a full route of the
 slice takes about 6 hours on 8 threads, so the Rev B slice, its views, the
 Rev B top and both Rev B sign-off runs wait for a run of that length.
+
+Top, trial on top-route-22 with the Rev A slice's views (revb-top-trial-1)
+--------------------------------------------------------------------------
+
+The Rev B slice does not exist yet, so the top's ECO was tried on a copy of
+top-route-22's final database, timed with the Rev A slice's views and with
+``eco/mtr_top_revb.sdc``, to see whether the top's part of Rev B closes.
+Its figures are a trial's: the real Rev B top reads the Rev B slice's views.
+Scratch folder, 6 threads, ``eco/revb_eco.tcl`` as at commit 6c19040 with
+``REVB_REROUTE_ALL=0`` (only the changed nets routed again), and the slice's
+list of barred cells, which also bars the top's ``HB`` delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Rev A database, Rev B limits
+     - Rev B estimate
+     - Routed, extracted (``6_revb_report``)
+   * - Setup at SS
+     - met
+     - met
+     - -30.2 ps, 12 endpoints
+   * - Hold at FF (10 ps uncertainty)
+     - -2.0 ps, 2 endpoints
+     - met
+     - -3.6 ps, 3 endpoints
+   * - Signal pins over 100 ps
+     - 2,149 (worst 146.1 ps)
+     - 102 (worst 103.1 ps)
+     - 70 (worst 110.4 ps)
+
+Edits: 268 flavour swaps, 61 drivers upsized, 290 cells added of the 311
+allowed (1.9% of 16,381 instances; 96 of them hold buffers). After
+legalization 750 signal nets had no wires. The ECO then ran the top's
+route-step hook after its global route (``grt_restore.tcl``), which repairs
+slews and hold: it resized 394 cells and added 1,505 buffers and 29 hold
+buffers that the ECO did not count, five times its budget, so this trial's
+database breaks the 2% rule and its figures overstate what the ECO did. The
+detailed route went 23,025,
+4,344, 3,081, 1,373, 968, 584, 464, 321, 316, 194, 97, 26, 20, 7, 7, 7 and
+0 markers, in 1 h 10 min.
+
+The setup miss is a path from ``u_regs.slice_q[0]`` to ``u_regs.rdata[1]``
+through a chain of ``R`` cells, which the route lengthened, and the hold
+miss a scan path into ``u_select.g_entry[0]`` through a ``BUFx2`` hold
+buffer. Neither was repaired on the routed wires, because the ECO had no
+round after its route. A round of threshold-flavour swaps on the router's
+database, timed on its extraction (the procedure ``revb_routed_round``, run
+alone in a scratch session), gave setup met at SS and FF, hold -3.2 ps at
+FF on one endpoint (that scan path: its buffer is already the slowest
+flavour), and 42 pins over 100 ps (worst 110.4 ps): the loads of three
+buffer nets of 37 to 55 pins, whose drivers were already ``SL`` and which
+the estimates had put under 100 ps, so the repairs never took them.
+
+Changes from this trial:
+
+- ``eco/revb_eco.tcl`` runs ``revb_routed_round`` after the detailed
+  route: on the extracted wires, the slow nets' drivers take faster
+  flavours, then setup and hold are mended by flavour swaps, and no cell
+  moves (registers, clock gates and macros keep their masters);
+- the repairs before the route work to 92 ps (``REVB_REPAIR_SLEW``), and an
+  upsized driver must reach 90 ps (``REVB_SLEW_TARGET``, 98 ps before), so
+  that nets that the estimates put just under 100 ps are mended too;
+- the top's Rev B bars the top's cells of Rev A (``TOP_DONT_USE``), so its
+  hold repair may use the ``HB`` delay cells again;
+- the ECO's global route runs the level's ECO hooks where it has them
+  (``flow/mtr_top/eco_hooks.tcl``, as the Rev A rounds do): the top's
+  layers and clock timing, none of the route step's repairs;
+- the incremental global route allows congestion, as in the Rev A rounds,
+  and the detailed route mends what is left.
+
+Top, second trial (revb-top-trial-2)
+------------------------------------
+
+As the first trial, with the changes above but for the last two: the ECO
+stopped in the route step's hook, whose own global route (with no
+overflow allowed) failed with ``GRT-0116`` after the larger upsizing, and
+ran again with the level's ECO hooks and congestion allowed. Edits: 567
+flavour swaps, 167 drivers upsized, 279 cells added of the 311 allowed (87
+hold buffers, 192 slew buffers), and nothing else. 1,243 signal nets had
+no wires after legalization; the detailed route went 6,919, 1,218, 972,
+151, 13, 6 and 0 markers in 32 minutes on 6 threads.
+
+On the routed wires setup and hold were met at SS and FF, and after the
+routed round (4 drivers swapped, 14 cells slowed for hold) too, with 370
+signal pins over 100 ps (worst 125.6 ps) on 86 nets: 323 of the pins are
+on 78 nets that registers drive (``SDFHx1`` with 4 to 8 loads), which the
+ECO left alone, and 39 on three ``BUFx10`` nets, two of them of 55 and 56
+loads. Without the route step's hook, the ECO's 2% of added cells does not
+mend the top's 2,149 slow pins by itself.
+
+The next change lets a register that drives a slow net take a faster
+flavour of itself (same layout, pins and function), in the swaps before the
+route and in the routed round; clock gates and macros still keep their
+masters.
+
+Top, third trial (revb-top-trial-3)
+-----------------------------------
+
+As the second trial, with registers that drive slow nets allowed a faster
+flavour of themselves. Edits: 819 flavour swaps, 167 drivers upsized, 295
+cells added of the 311 allowed (154 hold buffers, 141 slew buffers); the
+repairs' estimate left 57 pins over 92 ps (worst 94.2 ps). The detailed
+route went 6,600, 1,315, 1,030, 224, 86 and on to 0 markers in 32 minutes
+on 6 threads. ``eco/revb_count.tcl`` on the result against top-route-22's
+database::
+
+   check revb_count_top: PASS 1.80% limit under 2% (295 added of 16381
+   instances, 799 resized (631 threshold swaps alone), 35 moved, 0 removed,
+   0 macros changed, first added hold12628)
+
+On the routed wires, after the routed round (11 cells slowed for hold),
+setup and hold were met at SS and FF with 10 ps of hold uncertainty, and
+65 signal pins stood over 100 ps (worst 119.2 ps): 52 are loads of three
+buffer nets of 40 to 56 loads (``BUFx10`` and ``BUFx5``, already ``SL``),
+which the estimates had put under 92 ps; the other 13 are on seven nets of
+two or three loads, driven by ``AO221x1`` cells, small buffers and one
+``HB3xp67`` delay cell. The routed round's slew swaps left 56 pins over and
+its hold swaps, which do not look at slews, took that to 65. What is left
+for the top's part of Rev B: split or upsize the three buffer nets on the
+routed wires (a driver's footprint changes, so its nets are routed again,
+which the top's route does in minutes), and keep the hold swaps off the
+drivers of nets near the limit.

@@ -682,3 +682,102 @@ so far begun a route as long as the full one.
 ``ECO_SLEW_ROUND`` stays 0 in ``flow/mtr_slice/config.mk``, and the
 slice's build keeps slice-route-12's flavour ECO: ``signoff``'s
 ``clocks`` and ``electrical`` stay open on the figures above.
+
+Why the slice's ECO routes stall (slice-eco-5 and -6)
+-----------------------------------------------------
+
+The router keeps every net that has wires when a route begins. In
+OpenROAD's detailed router (``FlexDR``, its search-and-repair loop), a
+route that begins with wires turns the rip-up-all strategy rows of its
+first three iterations into incremental ones, which route only the nets
+without wires and treat every other wire as fixed; the later rows work from
+the markers. In the slice's strip, where each 10 um bin holds 70 to 95%
+cell area, a net routed again among kept wires leaves markers against them
+that the later iterations have not cleared in any run so far. Three runs this session measured that, each from
+slice-route-12's router database (``5_2_route_drt.odb``) in a scratch
+folder:
+
+- slice-eco-probe (4 threads): no edit at all, so only the ``DRT-1231``
+  handling freed wires (the cell ``u_pick_shadow.links[284]`` and its
+  neighbours' nets, 49 nets, all at x 54.6 um, y 5.9 um in the strip). The
+  route began with 451 markers and had 200 at 90% of its second iteration,
+  when it was stopped, by mistake, together with its twin. The twin ran the
+  same route
+  without the round's incremental global route and had the same 451
+  markers, so the incremental global route is not the cause. A route of a
+  few dozen nets in the strip leaves hundreds of markers on its own.
+- slice-eco-5 (8 threads, ``ECO_SLEW_ROUND=1``): slice-eco-4's edits, the
+  first route stopped after 6 iterations, then a marker pass that also freed
+  every net with a wire touching a marker (``ECO_MARKER_WINDOW``, 510 nets
+  for 306 markers) and ran up to 30 iterations
+  (``ECO_PASS_ITERATIONS``)::
+
+     first route      1,409  536  454  343  319  317  306
+     marker pass 1    8,289  3,020  2,531  1,639  1,364  1,164  1,076  927  794  734  696
+
+  It lost 5% of its markers an iteration at the end (4 to 7 minutes each)
+  and was stopped after 1 h 36 min.
+- slice-eco-6 (8 threads): the same edits, then every routed signal net
+  took guides drawn from its own wires (each wire segment's global-route
+  cells on its layer, one cell on each layer of a via: 712,642 guides for
+  24,143 nets) and lost its wires, and the whole slice routed again
+  (``ECO_REROUTE_GUIDED=1``), so that no net was kept. Its markers after
+  each iteration::
+
+     slice-eco-6      25,184  11,957  11,335  3,606  2,145  1,261  887  712  602  505
+     slice-route-12   27,599  13,483  11,946  4,239  2,291  1,609  1,044  820  654  546
+
+  with iterations of about the same length (8 to 11 minutes for the first
+  four, 4 to 5 minutes by the tenth). Guides drawn from a route that met
+  every rule do not let the router find that route again: it starts over
+  nearly as it did from the global route's guides, so its tail in the fold
+  would most likely take about as long. It was stopped after its tenth
+  iteration, since it could not end within the session.
+
+Where slice-route-12's six hours went
+-------------------------------------
+
+From its log (``5_2_route.log``, 8 threads): iterations 0 to 3 took 12 to
+14 minutes each with all threads busy, iterations 4 to 13 took 4 to 14
+minutes, and iterations 14 to 21 took 15 to 42 minutes each with processor
+time about equal to elapsed time: one worker, whose window the router had
+widened after each congested iteration, held the last crowded tiles. The
+markers of iterations 15 and 20 (196 and 136) lay in x 60 to 75 um, y 0 to
+25 um, on M2 (99 and 69) and M3 (53 and 35). From iteration 22 on, with
+fewer than 100 markers, the router's guide-tile and stubborn-tile
+iterations cleared them in 30 minutes.
+
+Cells in 15 x 25 um boxes of the router's database (a scratch script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box (um)
+     - Cell area
+     - Signal pins per um2
+     - Most frequent cells
+   * - x 60 to 75, y 0 to 25
+     - 72%
+     - 28.9
+     - ``AO32x1`` 639, ``AO22x1`` 452, ``OR4x1`` 285: the fold
+   * - x 85 to 100, y 0 to 25
+     - 71%
+     - 28.9
+     - ``AO22x1`` 587, ``AO32x1`` 581, ``OR4x1`` 394: the fold
+   * - x 10 to 25, y 0 to 25
+     - 85%
+     - 24.7
+     - ``SDFHx1`` 275 and gates of ``u_version_array`` and ``u_lookup``
+   * - x 30 to 45, y 0 to 25
+     - 94%
+     - 21.8
+     - ``SDFHx1`` 474, mostly ``u_sweep``
+
+The fold's decode-and-merge cells carry the most pins per area, and the
+box where the router spent its hours is the fold's western part, under the
+member SRAMs' column. A shorter route needs fewer pins per area there: more room for the
+fold (the strip is full, so room from the channels, whose upper parts and
+the whole centre channel are kept free of logic for the global route's
+sake), or a fold mapped to cells with fewer pins per area. Either is a new
+slice build with its six-hour route, which did not fit this session beside
+the ECO runs.

@@ -251,7 +251,173 @@ proc eco_round {name body} {
   } else {
     eco_destroy_neighbours $places 0.5
   }
+  # With ECO_REROUTE_GUIDED=1 every routed signal net takes guides drawn
+  # from its own wires and loses them, and the whole level routes again: in
+  # a route that keeps routed nets, the router moves none of them in its
+  # first iterations and could not clear the markers between them and the
+  # changed nets in the slice's strip (runs/slice_route.rst)
+  if {[env_var_equals ECO_REROUTE_GUIDED 1]} {
+    lassign [eco_guides_from_wires] nets guides
+    puts "eco: round $name gives $nets routed nets $guides guides drawn from their wires and routes every signal net again"
+  }
   eco_detailed_route $name $places
+}
+
+# Replace each routed signal net's guides with guides drawn from its wires,
+# and destroy the wires; returns the nets and the guides
+# A wire segment's guide spans the global-route cells that it crosses on its
+# layer; a via gives one cell on each of its layers. A guide on the lowest
+# layer over one of the net's pins is marked as reaching it.
+proc eco_guides_from_wires {} {
+  set block [ord::get_db_block]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set die [$block getDieArea]
+  lappend grid_x [$die xMax]
+  lappend grid_y [$die yMax]
+  set pin_layer [[ord::get_db_tech] findRoutingLayer 1]
+  set net_count 0
+  set guide_count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes [dict create]
+    foreach shape [eco_wire_shapes $wire] {
+      lassign $shape via bottom top sx0 sy0 sx1 sy1
+      if {$via} {
+        set cx [expr {($sx0 + $sx1) / 2}]
+        set cy [expr {($sy0 + $sy1) / 2}]
+        set cell [eco_gcell_box $grid_x $grid_y $cx $cy $cx $cy]
+        dict set boxes [list $bottom $top {*}$cell] 1
+        dict set boxes [list $top $top {*}$cell] 1
+      } else {
+        dict set boxes [list $bottom $bottom {*}[eco_gcell_box $grid_x $grid_y $sx0 $sy0 \
+          [expr {$sx1 - 1}] [expr {$sy1 - 1}]]] 1
+      }
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set pins [lmap term [$net getITerms] {$term getBBox}]
+    foreach key [dict keys $boxes] {
+      lassign $key layer via_layer x0 y0 x1 y1
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+      if {$layer eq $pin_layer} {
+        foreach pin $pins {
+          if {[$pin xMax] > $x0 && [$pin xMin] < $x1 && [$pin yMax] > $y0 && [$pin yMin] < $y1} {
+            $guide setIsConnectedToTerm 1
+            break
+          }
+        }
+      }
+      incr guide_count
+    }
+    odb::dbWire_destroy $wire
+    incr net_count
+  }
+  return [list $net_count $guide_count]
+}
+
+# The global-route cells that a box (dbu) touches, as one box
+proc eco_gcell_box {grid_x grid_y x0 y0 x1 y1} {
+  set i0 [eco_grid_index $grid_x $x0]
+  set i1 [eco_grid_index $grid_x $x1]
+  set j0 [eco_grid_index $grid_y $y0]
+  set j1 [eco_grid_index $grid_y $y1]
+  return [list [lindex $grid_x $i0] [lindex $grid_y $j0] [lindex $grid_x [expr {$i1 + 1}]] [lindex $grid_y [expr {$j1 + 1}]]]
+}
+
+# Index of the grid cell that holds a coordinate: the last line at or below
+# it, the die's far edge closing the last cell
+proc eco_grid_index {lines value} {
+  set low 0
+  set high [expr {[llength $lines] - 2}]
+  while {$low < $high} {
+    set mid [expr {($low + $high + 1) / 2}]
+    if {[lindex $lines $mid] <= $value} {
+      set low $mid
+    } else {
+      set high [expr {$mid - 1}]
+    }
+  }
+  return $low
+}
+
+# Cells that are new or have moved or changed master since eco_places
+proc eco_changed_cells {places} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] ||
+        [dict get $places $name] ne "[$inst getLocation] [$inst getOrient] [eco_footprint [$inst getMaster]]"} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Signal nets with a wire shape on any layer within margin (dbu) of any of
+# the boxes {x0 y0 x1 y1} (dbu)
+proc eco_nets_near {boxes margin} {
+  set bin [to_dbu 2.0]
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    for {set x [expr {[lindex $box 0] / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
+      for {set y [expr {[lindex $box 1] / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
+        dict lappend grid $x,$y $box
+      }
+    }
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[eco_shapes_near [eco_wire_shapes $wire] $grid $bin]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Whether any of the wire shapes overlaps a box of the binned grid
+proc eco_shapes_near {shapes grid bin} {
+  foreach shape $shapes {
+    lassign $shape via bottom top sx0 sy0 sx1 sy1
+    for {set x [expr {$sx0 / $bin}]} {$x <= $sx1 / $bin} {incr x} {
+      for {set y [expr {$sy0 / $bin}]} {$y <= $sy1 / $bin} {incr y} {
+        if {![dict exists $grid $x,$y]} {
+          continue
+        }
+        foreach box [dict get $grid $x,$y] {
+          lassign $box bx0 by0 bx1 by1
+          if {$sx1 >= $bx0 && $sx0 <= $bx1 && $sy1 >= $by0 && $sy0 <= $by1} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Destroy the wires of the nets; returns how many had one
+proc eco_destroy_nets {nets} {
+  set destroyed 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
 }
 
 # The detailed route of a round, then passes on its markers
@@ -284,17 +450,23 @@ proc eco_detailed_route {name places} {
     }
   }
   set passes [expr {[env_var_exists_and_non_empty ECO_MARKER_PASSES] ? $::env(ECO_MARKER_PASSES) : 6}]
+  # A pass may run more iterations than the first route (ECO_PASS_ITERATIONS)
+  # and free, besides the nets that the markers name, every wire within
+  # ECO_MARKER_WINDOW um of a marker
+  if {[env_var_exists_and_non_empty ECO_PASS_ITERATIONS]} {
+    lset arguments [expr {[lsearch -exact $arguments -droute_end_iter] + 1}] $::env(ECO_PASS_ITERATIONS)
+  }
+  set window [expr {[env_var_exists_and_non_empty ECO_MARKER_WINDOW] ? $::env(ECO_MARKER_WINDOW) : 0}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    lassign [eco_marker_nets $report] markers nets
+    lassign [eco_marker_nets $report] markers nets boxes
     puts "eco: round $name has $markers markers on [llength $nets] nets"
     if {$markers == 0} {
       return
     }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    if {$window > 0} {
+      set nets [lsort -unique [concat $nets [eco_nets_near $boxes [to_dbu $window]]]]
     }
+    eco_destroy_nets $nets
     puts "eco: round $name, marker pass $pass: wires of [llength $nets] nets routed again"
     detailed_route {*}$arguments
   }
@@ -321,7 +493,15 @@ proc eco_marker_nets {report} {
       dict set nets $net 1
     }
   }
-  return [list [regexp -all {violation type:} $text] [dict keys $nets]]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+  }
+  set markers [regexp -all {violation type:} $text]
+  if {[llength $boxes] != $markers} {
+    error "eco: $markers markers but [llength $boxes] boxes in $report"
+  }
+  return [list $markers [dict keys $nets] $boxes]
 }
 
 # The pin that the router found no access point for
@@ -448,6 +628,12 @@ proc eco_data_pins {ends} {
   return $data_paths
 }
 
+# Whether a cell keeps its master: a level may name the masters that no
+# round swaps, as a pattern (::eco_keep_masters)
+proc eco_kept {cell} {
+  return [expr {[info exists ::eco_keep_masters] && [regexp $::eco_keep_masters [get_property $cell ref_name]]}]
+}
+
 # Give each named cell its new master; returns how many
 proc eco_replace_masters {swaps} {
   dict for {name master} $swaps {
@@ -470,6 +656,9 @@ proc eco_setup_flavours {margin hold_margin} {
       foreach pin $data {
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        if {[eco_kept $cell]} {
           continue
         }
         set faster [eco_faster [get_property $cell ref_name]]
@@ -503,6 +692,9 @@ proc eco_hold_flavours {margin} {
       foreach pin [lreverse [lrange $data 1 end]] {
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        if {[eco_kept $cell]} {
           continue
         }
         set slower [eco_slower [get_property $cell ref_name]]
@@ -709,40 +901,59 @@ proc eco_flavour_round {} {
 # nearness and for few wires of other nets on the layers that reach cell
 # pins, and only those nets' wires are routed again.
 
+# A wire's shapes, each as {via bottom_layer top_layer xmin ymin xmax ymax}
+# (dbu): a segment has via 0 and its layer as both layers, a technology via
+# 1 and a via that the router generated 2
+proc eco_wire_shapes {wire} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set kind 1
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set kind 2
+          set via [$shape getVia]
+        }
+        lappend shapes [list $kind [$via getBottomLayer] [$via getTopLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend shapes [list 0 $layer $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
 # Wire shapes on M1, M2 and the vias from them, binned by 2 um, each as
 # {net xmin ymin xmax ymax}
 proc eco_pin_layer_shapes {} {
   set bin [to_dbu 2.0]
   set index [dict create]
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
     }
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} {
-            continue
-          }
-        } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
-          continue
-        }
-        set record [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin} {incr x} {
-          for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin} {incr y} {
-            dict lappend index $x,$y $record
-          }
-        }
-        incr count
+    foreach shape [eco_wire_shapes $wire] {
+      lassign $shape via bottom top sx0 sy0 sx1 sy1
+      # As recorded runs had it: generated vias are not indexed
+      if {$via == 2 || [$bottom getName] ni {M1 M2}} {
+        continue
       }
+      set record [list $net $sx0 $sy0 $sx1 $sy1]
+      for {set x [expr {$sx0 / $bin}]} {$x <= $sx1 / $bin} {incr x} {
+        for {set y [expr {$sy0 / $bin}]} {$y <= $sy1 / $bin} {incr y} {
+          dict lappend index $x,$y $record
+        }
+      }
+      incr count
     }
   }
   puts "eco: $count wire shapes on M1, M2 and their vias indexed"

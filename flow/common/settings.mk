@@ -74,3 +74,11 @@ export ECO_CLOCK_NET_BUFFERS ?= 0
 # (flow/common/eco.tcl, eco_detailed_route)
 export ECO_ROUTE_ITERATIONS ?= 10
 export ECO_MARKER_PASSES ?= 6
+# Wider rip-ups, off unless set (runs/slice_route.rst, slice-eco-5 and -6):
+# a marker pass may run more iterations than the first route
+# (ECO_PASS_ITERATIONS) and also free every wire within ECO_MARKER_WINDOW um
+# of a marker; ECO_REROUTE_GUIDED=1 draws each routed net's guides from its
+# wires and routes the whole level again.
+export ECO_PASS_ITERATIONS ?=
+export ECO_MARKER_WINDOW ?= 0
+export ECO_REROUTE_GUIDED ?= 0

@@ -28,14 +28,8 @@ read_sdc $::env(MTR_SDC)
 set_propagated_clock [all_clocks]
 set ::eco_port_budgets 1
 
-# A round routes on the route step's layers (grt_layers.tcl: M8 closed) but
-# times the clock as extracted, and runs none of the step's repairs after
-# the route (grt_restore.tcl): it restores the layers and drops the M8
-# guides alone
-set ::eco_global_route_hooks {
-  {source $::env(MTR_FLOW)/mtr_top/grt_layers.tcl; grt_clock_derate 1.0}
-  {grt_restore_layers}
-}
+# The global-route hooks of an ECO round (eco_hooks.tcl)
+source $::env(MTR_FLOW)/mtr_top/eco_hooks.tcl
 
 proc eco_top_round {} {
   est::set_parasitics_src placement
