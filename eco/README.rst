@@ -71,8 +71,9 @@ the cheapest fix first:
    rather than the constraints' 100 ps, because routed wires come out
    slower than the estimates: on the top's first trial three nets that the
    estimates put under 100 ps reached 110.4 ps (``runs/revb.rst``).
-1. The driver of every net with a slow signal pin is swapped to the next
-   faster threshold flavour (R to L, L to SL), twice. The flavours of an
+1. The driver of every net with a slow signal pin or output port (the
+   ports count as sign-off counts them, with the constraints' loads) is
+   swapped to the next faster threshold flavour (R to L, L to SL), twice. The flavours of an
    ASAP7 cell share one layout, so these swaps move no pin and need no new
    wire.
 2. Every cell that is placed is locked, the routed wires are taken, and
@@ -171,6 +172,9 @@ Runs so far
 ``runs/revb.rst`` records each Rev B run. The slice's ECO has not routed on
 any database: a route of its changed nets alone does not converge in the
 slice's strip, and the whole slice's route takes about 6 hours
-(``runs/slice_route.rst``). The top's ECO ran to its end once as a trial on
-top-route-22 with the Rev A slice's views (revb-top-trial-1), and the routed
-round, the repair slew and the top's barred cells come from what it showed.
+(``runs/slice_route.rst``). The top's ECO ran to its end three times as a
+trial on top-route-22 with the Rev A slice's views (revb-top-trial-1 to
+-3); the ECO hooks, the routed round, the repair slew, the top's barred
+cells and the registers' flavour swaps come from what they showed. The
+third met setup and hold with 1.80% of cells added and left 65 pins and 7
+output ports over 100 ps on the routed wires; the ports are now counted.

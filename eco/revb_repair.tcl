@@ -1,28 +1,54 @@
 # Rev B repair procedures
 
-# List the signal pins over their slew limit, clock pins left out
-proc revb_slew_pins {} {
+# Signal pins and output ports over their slew limit, each with its slew:
+# {object slew kind} from the timer's report, kind pin or port, clock pins
+# left out
+# The output ports count as the sign-off counts them: on the top's third
+# trial, reg_rdata[22] stood at 148.6 ps at SS, which the pins alone missed.
+proc revb_slew_violators {} {
   with_output_to_variable text { report_check_types -max_slew -violators }
-  set pins {}
+  set found {}
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [sta::is_clock $pin]} {
+    if {$pin ne ""} {
+      if {![sta::is_clock $pin]} {
+        lappend found [list $pin $slew pin]
+      }
       continue
     }
-    lappend pins $pin
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "output"} {
+      lappend found [list $port $slew port]
+    }
   }
-  return $pins
+  return $found
 }
 
-# Nets of those pins, worst first
+proc revb_slew_pins {} {
+  return [lmap pair [revb_slew_violators] {lindex $pair 0}]
+}
+
+# Net of a pin or of an output port
+proc revb_object_net {object kind} {
+  if {$kind eq "port"} {
+    set net [[sta::sta_to_db_port $object] getNet]
+    return [expr {$net eq "NULL" ? "" : [get_full_name [get_nets -quiet [$net getName]]]}]
+  }
+  return [get_full_name [get_nets -of_objects $object]]
+}
+
+# Nets of those pins and ports, worst first
 proc revb_slew_nets {} {
   set worst [dict create]
-  foreach pin [revb_slew_pins] {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    set slew [get_property $pin slew_max]
+  foreach pair [revb_slew_violators] {
+    lassign $pair object slew kind
+    set net [revb_object_net $object $kind]
+    if {$net eq ""} {
+      continue
+    }
     if {![dict exists $worst $net] || [dict get $worst $net] < $slew} {
       dict set worst $net $slew
     }
@@ -274,12 +300,12 @@ proc revb_figures {label} {
       puts "eco: $label $check at $corner $worst, [llength $ends] failing endpoints"
     }
   }
-  set pins [revb_slew_pins]
+  set pins [revb_slew_violators]
   set worst 0.0
-  foreach pin $pins {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  foreach pair $pins {
+    set worst [expr {max($worst, [lindex $pair 1])}]
   }
-  puts "eco: $label [llength $pins] signal pins over the slew limit, worst [format %.1f $worst] ps,\
+  puts "eco: $label [llength $pins] signal pins and output ports over the slew limit, worst [format %.1f $worst] ps,\
     [sta::max_slew_violation_count] pins with clock pins"
 }
 

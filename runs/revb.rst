@@ -162,3 +162,24 @@ for the top's part of Rev B: split or upsize the three buffer nets on the
 routed wires (a driver's footprint changes, so its nets are routed again,
 which the top's route does in minutes), and keep the hold swaps off the
 drivers of nets near the limit.
+
+``signoff run signoff/mtr_top_revb.toml -j 10`` on this trial's database
+(``-D revb=`` its results, ``-D slice_revb=`` and ``-D slice_views=`` the
+Rev A slice's results and views, signoff 1.6d, commit 69b58a3 but for the
+files of this record, not recorded in ``runs/signoff.csv``)::
+
+   SIGNOFF FAIL mtr_top_revb (not signed off): 26 passed; failed: power,
+   ir, electrical, levels, record; not applicable: antenna, rebuilt, faults
+
+``slack`` passed (setup +28.7 ps, hold +7.0 ps with 10 ps of hold
+uncertainty), and ``frozen`` passed on all six kept items (ports, logic,
+clock tree, pins, pin order, outline) with the registers' flavour swaps,
+as did ``drc``, ``lvs``, ``equiv``, ``rtl``, ``clocks`` and ``gatesim``.
+``power``, ``ir`` and ``levels`` could not run without a Rev B slice's
+sign-off report, and ``record`` because this trial has no row. ``electrical``
+failed on 72 pins over 100 ps at SS: the 65 pins that the ECO saw and 7
+output ports (``reg_rdata[22]`` at 148.6 ps, ``scan_out[3]`` at 144.9 ps),
+which the ECO's list of slow pins left out because it took pins only. The
+list now takes output ports too: on this database it names the same 72 as
+sign-off, and its nets' drivers (``BUFx3``, ``BUFx4`` and ``BUFx6f`` cells)
+can take faster flavours or be upsized.
