@@ -172,9 +172,10 @@ Runs so far
 ``runs/revb.rst`` records each Rev B run. The slice's ECO has not routed on
 any database: a route of its changed nets alone does not converge in the
 slice's strip, and the whole slice's route takes about 6 hours
-(``runs/slice_route.rst``). The top's ECO ran to its end three times as a
+(``runs/slice_route.rst``). The top's ECO ran to its end four times as a
 trial on top-route-22 with the Rev A slice's views (revb-top-trial-1 to
--3); the ECO hooks, the routed round, the repair slew, the top's barred
-cells and the registers' flavour swaps come from what they showed. The
-third met setup and hold with 1.80% of cells added and left 65 pins and 7
-output ports over 100 ps on the routed wires; the ports are now counted.
+-4); the ECO hooks, the routed round, the repair slew, the top's barred
+cells, the registers' flavour swaps and the output ports' count come from
+what they showed. The fourth met setup and hold with 1.8% of cells added
+and left 30 pins and ports over 100 ps on the routed wires, which a round
+that adds cells after the route would have to mend.

@@ -757,6 +757,17 @@ not give.
      - 0 after its route (32 minutes)
      - -
      - ``revb.rst``
+   * - revb-top-trial-4
+     - ``mtr_top``
+     - as trial 1, 5 threads, commit e487add
+     - as trial 3, output ports among the slow nets; to GDS
+     - met (routed, extracted)
+     - -
+     - met
+     - -
+     - 0 after 8 iterations (41 minutes)
+     - -
+     - ``revb.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn

@@ -183,3 +183,28 @@ which the ECO's list of slow pins left out because it took pins only. The
 list now takes output ports too: on this database it names the same 72 as
 sign-off, and its nets' drivers (``BUFx3``, ``BUFx4`` and ``BUFx6f`` cells)
 can take faster flavours or be upsized.
+
+Top, fourth trial (revb-top-trial-4)
+------------------------------------
+
+As the third trial, with output ports among the slow nets (commit e487add,
+5 threads). Edits: 833 flavour swaps, 184 drivers upsized, 295 cells added
+of the 311 allowed; the repairs' estimate left 63 pins and ports over 92 ps
+(worst 134.9 ps). The detailed route went 6,953, 1,387, 953, 155, 26, 17,
+17 and 0 markers in 41 minutes. On the routed wires setup and hold were met
+at SS and FF, with 34 pins and ports over 100 ps; the routed round's slew
+swaps took that to 23 and its hold swaps (11 cells slowed) back to 30
+(worst 134.5 ps), on the final database:
+
+- 15 loads of one buffer net of 56 loads (``BUFx10``, already ``SL``);
+- 4 output ports whose drivers the ECO had already upsized and made ``SL``
+  (``scan_out[3]`` at 134.5 ps from a ``BUFx12``, ``reg_rdata[22]`` at
+  123.2 ps, ``scan_out[6]``, ``reg_rdata[31]``): long wires to the pins;
+- 11 pins on six small nets (an ``HB3xp67`` delay cell, ``AO221x1`` cells,
+  small buffers).
+
+So the top's part of Rev B needs a round on the routed wires that adds or
+upsizes cells and routes their nets again, as the Rev A top's boundary
+round does: a buffer near each slow output port and in the 56-load net, and
+hold swaps that stay off the drivers of nets near the limit. No sign-off run
+was made on this trial.
