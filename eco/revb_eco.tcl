@@ -11,7 +11,6 @@ read_sdc $::env(MTR_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-
 # Time Rev A's extracted wires at each corner
 # Nets that the ECO changes get placement estimates, and the others keep
 # their extracted wires. With no estimate source, repair_design would time
@@ -60,11 +59,7 @@ set hooks $::env(MTR_FLOW)/$::env(DESIGN_NAME)/eco_hooks.tcl
 if {[file exists $hooks]} {
   source $hooks
 }
-if {[info exists ::eco_global_route_hooks]} {
-  uplevel #0 [lindex $::eco_global_route_hooks 0]
-} else {
-  source_step_tcl PRE GLOBAL_ROUTE
-}
+eco_global_route_hook PRE
 global_route -start_incremental
 set locked [eco_lock]
 
@@ -99,11 +94,7 @@ puts "eco: wires of $destroyed changed nets destroyed, $unwired signal nets with
 # in the Rev A rounds; the detailed route mends what is left over (the top's
 # second trial stopped here with GRT-0116 without it)
 global_route -end_incremental -allow_congestion
-if {[info exists ::eco_global_route_hooks]} {
-  uplevel #0 [lindex $::eco_global_route_hooks 1]
-} else {
-  source_step_tcl POST GLOBAL_ROUTE
-}
+eco_global_route_hook POST
 
 # Destroy every other wire too, keeping the guides
 # The detailed router leaves routed nets alone for its first iterations and

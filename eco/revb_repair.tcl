@@ -92,13 +92,14 @@ proc revb_usable {name} {
 
 # Same cell at the next faster threshold voltage
 # The R, L and SL flavours of an ASAP7 cell share one layout, so a swap moves
-# no pin and needs no new wire.
-proc revb_faster {name} {
+# no pin and needs no new wire. With barred 0 the list of barred cells is
+# not read, only the library.
+proc revb_faster {name {barred 1}} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} {
     return ""
   }
   set next [dict get {R L L SL SL {}} $flavour]
-  if {$next eq "" || ![revb_usable $base$next]} {
+  if {$next eq "" || ($barred ? ![revb_usable $base$next] : ![llength [get_lib_cells -quiet */$base$next]])} {
     return ""
   }
   return $base$next
@@ -147,17 +148,7 @@ proc revb_flavour_driver {net} {
 # from adding scan flip-flops, not a flip-flop from changing flavour
 proc revb_faster_driver {inst} {
   set name [get_property $inst ref_name]
-  if {![regexp {^(DFF|SDF|DHL|DLL)} $name]} {
-    return [revb_faster $name]
-  }
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} {
-    return ""
-  }
-  set next [dict get {R L L SL SL {}} $flavour]
-  if {$next eq "" || ![llength [get_lib_cells -quiet */$base$next]]} {
-    return ""
-  }
-  return $base$next
+  return [revb_faster $name [expr {![regexp {^(DFF|SDF|DHL|DLL)} $name]}]]
 }
 
 # Swap the drivers of slow nets to faster flavours
@@ -312,16 +303,16 @@ proc revb_figures {label} {
 # Mend on the routed wires by threshold-flavour swaps alone
 # The flavours of an ASAP7 cell share one layout, so no pin moves and every
 # wire stays. The round times the extraction of the routed wires and swaps
-# the slow nets' drivers first, then cells on setup paths, then cells on
-# hold paths. Registers, clock gates and macros keep their masters, as in
-# the other repairs.
+# the slow nets' drivers first (registers may take a faster flavour of
+# themselves, as before the route), then cells on setup paths, then cells on
+# hold paths, where registers, clock gates and macros keep their masters.
 proc revb_routed_round {} {
   set ::eco_keep_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fakeram)}
   set ::eco_port_budgets 1
   eco_extract revb_routed
   revb_figures "Rev B routed"
   set places [eco_places]
-  set swapped [revb_swap_flavours 2]
+  revb_swap_flavours 2
   eco_setup_flavours $::env(ECO_SETUP_MARGIN) $::env(REVB_HOLD_MARGIN)
   eco_hold_flavours $::env(REVB_HOLD_MARGIN)
   set moved [llength [eco_changed_cells $places]]

@@ -207,6 +207,17 @@ proc eco_destroy_neighbours {places halo} {
   return $destroyed
 }
 
+# The global-route hook of an ECO round, PRE or POST
+# A level may name its own hooks for a round (::eco_global_route_hooks,
+# a script before and one after), where the route step's do more
+proc eco_global_route_hook {step} {
+  if {[info exists ::eco_global_route_hooks]} {
+    uplevel #0 [lindex $::eco_global_route_hooks [expr {$step eq "PRE" ? 0 : 1}]]
+  } else {
+    source_step_tcl $step GLOBAL_ROUTE
+  }
+}
+
 # One round: the body makes the edits; the changed nets are routed again
 proc eco_round {name body} {
   puts "eco: round $name"
@@ -219,13 +230,7 @@ proc eco_round {name body} {
   } else {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   }
-  # A level may name its own hooks for a round (::eco_global_route_hooks,
-  # a script before and one after), where the route step's do more
-  if {[info exists ::eco_global_route_hooks]} {
-    uplevel #0 [lindex $::eco_global_route_hooks 0]
-  } else {
-    source_step_tcl PRE GLOBAL_ROUTE
-  }
+  eco_global_route_hook PRE
   global_route -start_incremental
   set locked [eco_lock]
   uplevel #0 $body
@@ -241,11 +246,7 @@ proc eco_round {name body} {
   # The few changed nets may cross cells that the full route left at
   # capacity; the detailed route mends what is left over
   global_route -end_incremental -allow_congestion
-  if {[info exists ::eco_global_route_hooks]} {
-    uplevel #0 [lindex $::eco_global_route_hooks 1]
-  } else {
-    source_step_tcl POST GLOBAL_ROUTE
-  }
+  eco_global_route_hook POST
   if {[info exists ::eco_free_places] && $::eco_free_places} {
     eco_destroy_blocking
   } else {
@@ -876,14 +877,7 @@ proc eco_flavour_round {} {
   set places [eco_places]
   eco_setup_flavours $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
   eco_hold_flavours $::env(ECO_HOLD_MARGIN)
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] ||
-        [dict get $places $name] ne "[$inst getLocation] [$inst getOrient] [eco_footprint [$inst getMaster]]"} {
-      incr moved
-    }
-  }
+  set moved [llength [eco_changed_cells $places]]
   if {$moved} {
     error "eco: $moved cells were added, moved or given another layout by the flavour round"
   }
@@ -1136,14 +1130,7 @@ proc eco_place_free {inst x y {reach 25.0}} {
 
 # Destroy the wires of the nets found over new or moved cells' pins
 proc eco_destroy_blocking {} {
-  set destroyed 0
-  foreach net [lsort -unique $::eco_blocking] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
+  set destroyed [eco_destroy_nets [lsort -unique $::eco_blocking]]
   puts "eco: wires of $destroyed nets over the cells destroyed"
   set ::eco_blocking {}
   return $destroyed
