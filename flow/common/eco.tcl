@@ -631,7 +631,11 @@ proc eco_data_pins {ends} {
 
 # Whether a cell keeps its master: a level may name the masters that no
 # round swaps, as a pattern (::eco_keep_masters)
+# A round may also keep named cells (::eco_kept_cells, a dict of timer names)
 proc eco_kept {cell} {
+  if {[info exists ::eco_kept_cells] && [dict exists $::eco_kept_cells [get_full_name $cell]]} {
+    return 1
+  }
   return [expr {[info exists ::eco_keep_masters] && [regexp $::eco_keep_masters [get_property $cell ref_name]]}]
 }
 
@@ -871,10 +875,16 @@ proc clock_split_slow {target buffer prefix first} {
 }
 
 # Flavour swaps on the extracted wires
-proc eco_flavour_round {} {
+# A level may name a first step (first), run on the extraction before the
+# setup and hold swaps.
+proc eco_flavour_round {{first {}}} {
   eco_extract eco_flavours
   eco_report "routed wires"
   set places [eco_places]
+  if {$first ne ""} {
+    uplevel #0 $first
+    eco_report "after $first"
+  }
   eco_setup_flavours $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
   eco_hold_flavours $::env(ECO_HOLD_MARGIN)
   set moved [llength [eco_changed_cells $places]]

@@ -56,3 +56,9 @@ export POST_DETAIL_ROUTE_TCL = $(MTR_FLOW)/mtr_slice/eco.tcl
 # the flavour round, but its detailed route did not converge in the strip
 # (runs/slice_route.rst, slice-eco-4), so the flavour round runs alone.
 export ECO_SLEW_ROUND ?= 0
+# ECO_SLEW_FLAVOURS=1 gives each slow net's driver its fastest flavour
+# before the flavour round, which changes no wire (eco_slew_flavours). On
+# slice-route-12 it left 12 pins over 150 ps instead of 29, the worst as
+# slow as before, and hold at FF 1.6 ps instead of 5.0 (runs/slice_route.rst,
+# slice-eco-7), so it is off.
+export ECO_SLEW_FLAVOURS ?= 0

@@ -103,6 +103,34 @@ proc eco_slew_edits {} {
   puts "eco: [dict size $nets] slow nets after the swaps: $moved clock buffers moved, $index buffers added"
 }
 
+# Each slow net's driver at its fastest flavour, on the extracted wires
+# The flavours share one layout, so no pin moves and no wire changes. The
+# drivers are then kept from the hold round's slower flavours. On
+# slice-route-12's router database this was the first step of slice-eco-4,
+# whose buffers then needed a route that did not converge
+# (runs/slice_route.rst).
+proc eco_slew_flavours {} {
+  set nets [eco_slow_nets 1]
+  set swapped 0
+  dict for {net clock} $nets {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells [$driver getName]]
+    set master [get_property $cell ref_name]
+    for {set faster [eco_faster $master]} {$faster ne ""} {set faster [eco_faster $master]} {
+      set master $faster
+    }
+    dict set ::eco_kept_cells [get_full_name $cell] 1
+    if {$master ne [get_property $cell ref_name]} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      incr swapped
+    }
+  }
+  puts "eco: [dict size $nets] slow nets, $swapped of their drivers given their fastest flavour"
+}
+
 # Move a clock buffer next to its loads, where they all lie on one side of
 # it and at least 10 um away; returns 1 if it moved
 proc eco_move_to_loads {net driver} {
@@ -154,6 +182,8 @@ if {[info exists ::env(ECO_SLEW_ROUND)] && $::env(ECO_SLEW_ROUND)} {
   eco_round repair {eco_report "routed wires"; eco_clock_round; eco_timing_round}
   eco_extract eco_final
   eco_report "after the round"
+} elseif {[env_var_equals ECO_SLEW_FLAVOURS 1]} {
+  eco_flavour_round eco_slew_flavours
 } else {
   eco_flavour_round
 }
