@@ -57,11 +57,17 @@ proc revb_slew_nets {} {
   return [dict keys $order]
 }
 
-# Worst slew over the pins of a net
+# Worst slew over the pins and output ports of a net
 proc revb_net_slew {net} {
   set worst 0.0
   foreach pin [get_pins -of_objects $net] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    set slew [get_property $port slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
   }
   return $worst
 }
@@ -175,8 +181,10 @@ proc revb_swap_flavours {passes} {
 
 # Upsize the drivers of slow nets where a stronger cell meets the limit
 # A driver that no stronger cell brings under the limit keeps its master, and
-# its net is left for buffering.
-proc revb_upsize {passes limit} {
+# its net is left for buffering. With routed 1, on the routed wires, it
+# takes instead the stronger cell that leaves its net fastest, if that is at
+# least 5% faster than its own.
+proc revb_upsize {passes limit {routed 0}} {
   set resized 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set count 0
@@ -187,13 +195,25 @@ proc revb_upsize {passes limit} {
         continue
       }
       set original [get_property $inst ref_name]
+      set own [revb_net_slew $net]
       set chosen ""
+      set best ""
+      set best_slew $own
       foreach candidate [revb_stronger $original] {
         revb_replace $inst $candidate
-        if {[revb_net_slew $net] <= $limit} {
+        set slew [revb_net_slew $net]
+        if {$slew <= $limit} {
           set chosen $candidate
           break
         }
+        if {$slew < $best_slew} {
+          set best $candidate
+          set best_slew $slew
+        }
+      }
+      if {$chosen eq "" && $routed && $best ne "" && $best_slew < 0.95 * $own} {
+        set chosen $best
+        revb_replace $inst $best
       }
       if {$chosen eq ""} {
         revb_replace $inst $original
@@ -320,4 +340,32 @@ proc revb_routed_round {} {
     error "eco: $moved cells were added, moved or given another layout by the routed round"
   }
   revb_figures "Rev B after flavour swaps"
+}
+
+# Resize and buffer the nets that the flavours left slow, on the routed wires
+# A resized driver keeps its net's extracted wire, so each size is timed
+# on the wire that it will drive. On the top's fourth trial the flavour
+# round left 30 pins and output ports over 100 ps: output ports and long
+# nets behind drivers that the estimates had found strong enough, and one
+# buffer with 56 loads (runs/revb.rst). The round's nets are routed again
+# by eco_round.
+proc revb_routed_slew_edits {budget} {
+  if {[env_var_exists_and_non_empty REVB_REPAIR_SLEW]} {
+    set_max_transition $::env(REVB_REPAIR_SLEW) [current_design]
+  }
+  set resized [revb_upsize 2 $::env(REVB_SLEW_TARGET) 1]
+  # The hold repair's delay cells keep their masters: no hold repair
+  # follows this round, and in its first test (revb-top-round-1)
+  # repair_design made an input port's HB3xp67 a BUFx2, which took hold at
+  # FF to -5.3 ps
+  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
+  if {[llength $delay_cells]} {
+    set_dont_touch $delay_cells
+  }
+  set added [revb_buffer_slew $budget]
+  if {[llength $delay_cells]} {
+    unset_dont_touch $delay_cells
+  }
+  puts "eco: routed slew round resized $resized drivers and added $added cells of $budget"
+  set ::revb_routed_added $added
 }

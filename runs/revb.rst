@@ -208,3 +208,54 @@ upsizes cells and routes their nets again, as the Rev A top's boundary
 round does: a buffer near each slow output port and in the 56-load net, and
 hold swaps that stay off the drivers of nets near the limit. No sign-off run
 was made on this trial.
+
+Top, a resize-and-buffer round on the routed wires (revb-top-round-1 and -2)
+-----------------------------------------------------------------------------
+
+The round (``revb_routed_slew_edits`` in ``eco/revb_repair.tcl``, run by
+``eco_round`` in ``eco/revb_eco.tcl`` after the routed flavour round, and
+followed by that round once more) works on the extraction of the routed
+wires. It upsizes the driver of each net still slow, taking the smallest
+stronger cell that meets 90 ps or else the one that leaves the net fastest,
+if at least 5% faster than its own: a resized driver keeps its net's
+extracted wire, so each size is timed on the wire that it will drive. It
+then buffers what is left with the ECO's remaining budget (``repair_design``
+on the slow nets alone, as before the route), legalizes, and routes the
+changed nets and their neighbours' again. Two tests ran it alone on the
+fourth trial's routed database (after its flavour round), each from a copy
+of that database in a scratch folder, with the budget that the fourth trial
+had left (16 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Edits
+     - Detailed route
+     - After the round and a second flavour round
+   * - revb-top-round-1 (3 threads)
+     - 36 drivers upsized, 14 cells added; 109 changed nets and 747
+       neighbours' routed again
+     - 5,785, 919, 642, 140, 26, 10, 0 markers
+     - setup met at SS and FF; hold -2.5 ps at FF on one path end; 3 pins
+       and ports over 100 ps (worst ``scan_out[3]`` at 134.5 ps), against 30
+       before
+   * - revb-top-round-2 (4 threads): as round-1, and an upsize refused
+       where it took its driver's output under 10 ps of hold slack and
+       under its own
+     - 34 drivers upsized, 14 cells added; 105 changed nets and 689
+       neighbours'
+     - 5,376, 855, 609, 131, 74, 45, 8, 8, 0 markers in 43.6 minutes
+     - hold -3.4 ps at FF on the same path end; 26 pins and ports over 100
+       ps
+
+The hold miss in both is the input path ``lk_req_group[35]`` into
+``g_ingress[3].u_ingress.tail_group_q[2]``: ``repair_design``, buffering
+the slow net behind the input buffer ``input169``, had made that cell, an
+``HB3xp67`` delay cell from Rev A's hold repair, a ``BUFx2``. The upsize
+guard of round-2 only refused sizes that round-1 had needed. The round now
+holds every ``HB`` delay cell with ``set_dont_touch`` while it buffers and
+has no upsize guard. ``scan_out[3]`` stays slow in both: its driver, a
+``BUFx12`` at (292.8, 146.9) um, is 162 um of wire from the pin at
+(328.6, 272.9) um, most of it over the north-east slice, where no buffer can
+stand.
