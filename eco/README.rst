@@ -106,7 +106,15 @@ the cheapest fix first:
    round of threshold-flavour swaps mends what the estimates missed: the
    drivers of slow nets first, then setup paths, then hold paths
    (``revb_routed_round`` in ``eco/revb_repair.tcl``). No pin moves, so no
-   wire changes. Filler placement and ``global_connect`` follow.
+   wire changes.
+10. Where nets are still slow, a round on the same extraction
+    (``revb_routed_slew_edits``, run by ``eco_round`` in
+    ``flow/common/eco.tcl``; ``REVB_ROUTED_SLEW_ROUND=0`` leaves it out)
+    upsizes their drivers, each size timed on the net's extracted wire,
+    buffers what is left with the remaining budget while the ``HB`` delay
+    cells keep their masters, legalizes, routes the changed nets and their
+    neighbours' again, and repeats step 9 on the new extraction. Filler
+    placement and ``global_connect`` follow.
 
 Each level bars the cells that its Rev A flow bars from the clock tree on
 (``FLOW_DONT_USE`` and ``TOP_DONT_USE`` in ``flow/flow.mk``), so the top's
@@ -177,5 +185,7 @@ trial on top-route-22 with the Rev A slice's views (revb-top-trial-1 to
 -4); the ECO hooks, the routed round, the repair slew, the top's barred
 cells, the registers' flavour swaps and the output ports' count come from
 what they showed. The fourth met setup and hold with 1.8% of cells added
-and left 30 pins and ports over 100 ps on the routed wires, which a round
-that adds cells after the route would have to mend.
+and left 30 pins and ports over 100 ps on the routed wires. Step 10 was
+written for those; its first test on the fourth trial's database
+(revb-top-round-1) took them to 3, and the fifth trial, with it, to 2
+output ports (revb-top-trial-5, ``runs/revb.rst``).

@@ -768,6 +768,115 @@ not give.
      - 0 after 8 iterations (41 minutes)
      - -
      - ``revb.rst``
+   * - revb-top-round-1
+     - ``mtr_top``
+     - revb-top-trial-4's routed database after its flavour round, 3
+       threads
+     - the routed resize-and-buffer round and a second flavour round; no
+       GDS
+     - met (routed, extracted)
+     - -
+     - -2.5 (10 ps uncertainty)
+     - -
+     - 0 after 7 iterations
+     - -
+     - ``revb.rst``
+   * - revb-top-round-2
+     - ``mtr_top``
+     - as round-1, upsizes refused below 10 ps of hold, 4 threads
+     - as round-1
+     - met (routed, extracted)
+     - -
+     - -3.4 (10 ps uncertainty)
+     - -
+     - 0 after 9 iterations (43.6 minutes)
+     - -
+     - ``revb.rst``
+   * - revb-top-trial-5
+     - ``mtr_top``
+     - as trial 1, 6 threads, commit 01cbcb6 with the delay cells held
+     - Rev B ECO with the routed resize-and-buffer round, to GDS; cell
+       count; ``signoff run signoff/mtr_top_revb.toml`` with the Rev A
+       slice's views
+     - met (routed, extracted)
+     - -
+     - met
+     - -
+     - 0 after each of its two routes (the second 29 minutes)
+     - -
+     - ``revb.rst``
+   * - slice-route-13a
+     - ``mtr_slice``
+     - frozen netlist; branch ``slice-relief`` (fold cells padded, clock
+       gates ``ICGx3`` moved to their registers, clock nets split over 65
+       ps), 8 threads
+     - clock tree; stopped (1,136 hold buffers, -112.8 ps of hold before
+       repair)
+     - -
+     - -
+     - -112.8 (before repair)
+     - -
+     - -
+     - -
+     - ``slice_route.rst``
+   * - slice-route-13
+     - ``mtr_slice``
+     - as 13a, gates not moved, 8 threads (7 for the global route)
+     - detailed route; stopped at the session's end in its 23rd iteration
+     - -55.2 (after the global route)
+     - -60.8
+     - +5.1
+     - 0
+     - 103 after 22 iterations (4 h 39 min)
+     - 3,016
+     - ``slice_route.rst``
+   * - slice-route-13b
+     - ``mtr_slice``
+     - slice-route-13's tree database, M2 and M3 35% and 30% free, 7
+       threads
+     - global route failed
+     - -
+     - -
+     - -
+     - 23
+     - -
+     - -
+     - ``slice_route.rst``
+   * - slice-route-13c
+     - ``mtr_slice``
+     - as slice-route-13 with two free sites beside the fold's cells, no
+       improvement step, 6 threads
+     - global route; stopped in its third round
+     - -
+     - -
+     - -
+     - not cleared
+     - -
+     - -
+     - ``slice_route.rst``
+   * - slice-route-14
+     - ``mtr_slice``
+     - as slice-route-13 on a 104.49 x 122.31 um die (centre channel 4.02
+       um), 6 threads
+     - global route; stopped in its second round
+     - -
+     - -
+     - -
+     - 390 cells after 55 iterations
+     - -
+     - -
+     - ``slice_route.rst``
+   * - slice-eco-7
+     - ``mtr_slice``
+     - slice-route-12's router database, 4 threads, ``ECO_SLEW_FLAVOURS=1``
+     - flavour ECO to GDS; ``signoff --only slack,clocks,electrical``
+     - +9.7 (routed, extracted)
+     - 0
+     - +1.6 (routed, extracted)
+     - -
+     - -
+     - -
+     - ``slice_route.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn

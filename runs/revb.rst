@@ -256,6 +256,44 @@ the slow net behind the input buffer ``input169``, had made that cell, an
 guard of round-2 only refused sizes that round-1 had needed. The round now
 holds every ``HB`` delay cell with ``set_dont_touch`` while it buffers and
 has no upsize guard. ``scan_out[3]`` stays slow in both: its driver, a
-``BUFx12`` at (292.8, 146.9) um, is 162 um of wire from the pin at
-(328.6, 272.9) um, most of it over the north-east slice, where no buffer can
-stand.
+``BUFx12`` at (292.8, 146.9) um in the east column, is 162 um of wire from
+the pin at (328.6, 272.9) um on the north edge, and neither the upsizes nor
+the buffers that the round's budget allowed brought it under the limit; why
+the buffering left it was not looked into.
+
+Top, fifth trial (revb-top-trial-5)
+-----------------------------------
+
+As the fourth trial, with the round on the routed wires (step 10 of
+``eco/README.rst``), on top-route-22 with the Rev A slice's views, 6
+threads (commit 01cbcb6 and the delay cells held as now). Before the route:
+833 flavour swaps, 171 drivers upsized, 295 cells added. First detailed
+route: 6,959, 1,392, 954, 169, 58, 32, 32, 0 markers; on its extraction
+setup and hold met at SS and FF and 34 pins and ports over 100 ps, 30 after
+the flavour round (worst 141.7 ps). The round then upsized 39 drivers and
+added 15 cells (110 changed nets and 600 neighbours' routed again: 5,395,
+958, 602, 111, 3, 3, 0 markers in 29 minutes); on the new extraction 6 pins
+and ports stood over 100 ps, and after the flavour round 2. The ECO step
+took 72 minutes. ``eco/revb_count.tcl`` against top-route-22::
+
+   check revb_count_top: PASS 1.89% limit under 2% (310 added of 16381
+   instances, 828 resized (623 threshold swaps alone), 43 moved, 0 removed,
+   0 macros changed, first added wire12643)
+
+``signoff run signoff/mtr_top_revb.toml -j 7`` on its database (``-D`` as
+for the third trial, from a scratch worktree of commit 01cbcb6 with the
+delay cells held, so ``lock`` was not compared; signoff 1.6d, 29 minutes,
+not recorded in ``runs/signoff.csv``)::
+
+   SIGNOFF FAIL mtr_top_revb (not signed off): 25 passed; failed: power,
+   ir, electrical, levels, record; not applicable: lock, antenna, rebuilt,
+   faults
+
+``slack`` passed (setup +28.9 ps, hold +6.9 ps with 10 ps of hold
+uncertainty), as did ``frozen``, ``drc``, ``lvs``, ``equiv``, ``rtl``,
+``clocks`` and ``gatesim``. ``electrical`` failed on 2 output ports at SS:
+``scan_out[3]`` at 129.0 ps and ``reg_rdata[22]`` at 111.7 ps (72 pins in
+the third trial). Their drivers stand in the east column 126 and 110 um
+below their pins on the north edge, and the round had spent all but one of
+the budget's cells. ``power``, ``ir`` and ``levels`` found no Rev B slice
+sign-off report, and ``record`` no row for this configuration.

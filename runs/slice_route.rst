@@ -781,3 +781,137 @@ the whole centre channel are kept free of logic for the global route's
 sake), or a fold mapped to cells with fewer pins per area. Either is a new
 slice build with its six-hour route, which did not fit this session beside
 the ECO runs.
+
+Shorter routes for the strip (slice-route-13 and its variants)
+--------------------------------------------------------------
+
+A slice whose detailed route takes 6 hours cannot be rebuilt, with the top
+after it, inside one working session, so ``make signoff`` from a clean
+checkout cannot run. These runs went after the cause that the section above
+names: the fold's pin density in the strip. Each started from the frozen
+netlist (synthesis identical to slice-route-12's) with the flow of commit
+444c158 plus the changes named, on branch ``slice-relief`` (commit d3eca95),
+in scratch work folders; none is merged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against slice-route-12's flow
+     - Result
+   * - slice-route-13a
+     - the fold's ``AO32x1``, ``AO22x1`` and ``OR4x1`` keep one free site on
+       either side in every detailed placement
+       (``set_placement_padding -masters``); the nine clock gates become
+       ``ICGx3`` and start legalization at their registers' centre; clock
+       nets over 65 ps at SS split after the tree (``CLOCK_NET_SLEW``)
+     - stopped after the tree: the update registers' input paths missed
+       hold by 112.8 ps at FF and hold repair added 1,136 buffers (437 in
+       slice-route-12), 752 of them in chains of three; the gates' move was
+       taken out
+   * - slice-route-13
+     - as 13a, the gates left where global placement put them
+     - 479 hold buffers after the tree (worst -36.6 ps before repair);
+       global route with no overflow (below); detailed route: see below
+   * - slice-route-13b
+     - slice-route-13's tree database, M2 and M3 routed at 35% and 30%
+       kept free instead of 25%, for pin access in the strip
+     - global route failed: 23 overflowed routing cells after 60 congestion
+       iterations (M5 9, M6 7, M3 5, M4 2), 294.6 mm of wire
+   * - slice-route-13c
+     - as slice-route-13 with two free sites on either side of the fold's
+       cells
+     - the detailed placer's improvement step left one padding violation
+       (``DPL-0011``), so it ran without that step (``ENABLE_DPO=0``); 480
+       hold buffers after the tree; the global route did not clear its
+       overflow in 60 iterations, took the double spacing off two clock
+       nets (``GRT-0273``) and was stopped in its third round
+   * - slice-route-14
+     - as slice-route-13 on a taller, narrower die, 104.49 x 122.31 um
+       (12,780 um2): pair channels 7.14 um as before, the centre channel
+       4.02 um instead of 9.52, so the strip under the row is 37.7 um tall
+       instead of 31.5
+     - placed, the fold's 15 x 25 um boxes held 59 to 66% cell area and 24
+       signal pins per um2 (70% and 28.6 in slice-route-13); 654 hold
+       buffers after the tree (``u_link_b1``'s SRAM clocked at 291.1 ps
+       against the registers' mean of 247.3 ps); the global route left 390
+       overflowed routing cells after 55 iterations, along the row's lower
+       edge (y 30 to 40 um) and over ``u_link_a1`` at x 70 to 80 um, and
+       was stopped in its second round (placement:
+       ``slice_route14_place.png``)
+   * - probe-strip
+     - slice-route-13a's placement probed (``grt_probe.tcl``) with M2 and
+       M3 kept 45% and 35% free in the strip alone
+       (``set_global_routing_region_adjustment``)
+     - the router reported 2,004,155 M2 and 9,570,027 M3 resources, over
+       ten times the layers' own, and 2,325 overflow; the cause was not
+       looked into, and the probe was dropped
+
+slice-route-13's global route (8 threads for the stages before it, 7 for
+it)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              149241         71854           48.15%             0 /  0 /  0
+   M3              183195        125185           68.33%             0 /  0 /  0
+   M4              148218         59935           40.44%             0 /  0 /  0
+   M5              192757         76505           39.69%             0 /  0 /  0
+   M6              198258         61454           31.00%             0 /  0 /  0
+   Total           871669        394933           45.31%             0 /  0 /  0
+
+with 283.5 mm of wire and 3,016 um2 of standard cells. Every pair of
+neighbours beside a padded cell kept its free site through the tree and the
+route's repairs (6,629 pairs, none closer; 2,276 of 6,536 were closer in
+slice-route-12). The route's repairs met setup and hold on their own
+figures, but the flow's report after the incremental route read setup
+-55.2 ps at SS into ``u_sweep.g_slot[1].data[80]``: the slot 1 gate, now an
+``ICGx3`` still 45 um from its tree, reached 102.6 ps at that buffer's
+input.
+
+Its detailed route (8 threads), against slice-route-12's::
+
+   iteration        0       1       2       3      4      5      6      7     8     9     10
+   slice-route-13   29,716  13,980  12,956  4,376  2,597  1,603  1,251  1,070  701   602   412
+   minutes          8.6     10.7    9.9     11.0   8.3    6.6    5.2    4.9    4.6   4.5   6.6
+   slice-route-12   27,599  13,483  11,946  4,239  2,291  1,609  1,044  820    654   546   474
+   minutes          11.9    12.8    12.1    14.1   9.2    5.8    4.1    5.0    5.7   6.5   9.5
+
+   iteration        11    12    13    14    15    16    17    18    19    20    21    22
+   slice-route-13   274   202   190   190   157   143   179   136   126   114   114   103
+   minutes          10.8  9.5   9.9   17.4  16.0  14.6  11.2  23.1  23.1  18.6  19.5  25.0
+   slice-route-12   404   299   226   213   196   178   212   189   155   136   99    46
+   minutes          13.0  13.9  12.1  20.8  22.8  14.5  11.0  24.7  19.1  39.6  42.4
+
+slice-route-13 reached the end of its 21st iteration after 4 h 14 min, where
+slice-route-12 had taken 5 h 30 min, with 114 markers against 99, and the
+end of its 22nd after 4 h 39 min with 103, where slice-route-12 had 46. Its
+23rd iteration was running when the session's end stopped it, so it wrote
+no routed database; slice-route-12's last ten iterations, from 46 markers,
+had taken 32 minutes. From the 11th iteration on, slice-route-13 used 1.2 to 1.8
+processors on average (3.7 in the 17th): a few workers held the last
+crowded tiles, as in slice-route-12. The free sites beside the
+fold's cells saved time in the early and middle iterations and in the two
+longest iterations of slice-route-12's tail, but did not end the tail, and
+the route with the slice's ECO, its sign-off and the top after it still
+does not fit one working session.
+
+slice-eco-7: slew flavours on the routed wires
+----------------------------------------------
+
+The flavour round on slice-route-12's router database (``5_2_route_drt.odb``,
+4 threads, commit of this record with ``ECO_SLEW_FLAVOURS=1``) first gave the
+driver of each slow net on the extracted wires (a data pin over 145 ps, a
+register clock pin over 75 ps or a clock net over 65 ps at SS) its fastest
+flavour, and kept those drivers from the hold swaps (``eco_slew_flavours``):
+23 drivers, the two slot clock gates among them. That took setup at SS to
+-58.4 ps and hold at FF to -6.8 ps, which the setup and hold swaps then
+mended to +9.7 ps and +1.6 ps (6 path ends under the 5 ps hold margin; the
+flavour round alone gave +16.4 ps and +5.0 ps). The slowest clock net fell
+from 199.4 to 141.7 ps. After the flow's fill, report and GDS steps,
+``signoff run signoff/mtr_slice.toml --only slack,clocks,electrical``:
+``slack`` passes; ``electrical`` 12 pins over 150 ps at SS (29 before),
+worst ``u_sweep.g_slot[1].data[64]/D`` at 250.7 ps, a pin that a hold swap
+had slowed, and ``wire8569/A`` at 250 ps (255.3); ``clocks`` unchanged, 14
+pins at 87.7 ps at TT. It closes neither row and takes the hold margin that
+flat timing needs, so it stays behind its switch (``ECO_SLEW_FLAVOURS``,
+off in ``flow/mtr_slice/config.mk``) and the slice keeps slice-route-12's
+flavour ECO.
