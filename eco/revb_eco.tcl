@@ -150,9 +150,9 @@ write_db $::env(RESULTS_DIR)/5_2_route.odb
 # Resize and buffer what the flavours left, route those nets again, and
 # mend timing by flavours once more (REVB_ROUTED_SLEW_ROUND=0 leaves it out)
 if {![env_var_equals REVB_ROUTED_SLEW_ROUND 0] && [llength [revb_slew_violators]]} {
-  set left [expr {$budget - $added}]
-  eco_round revb_slew [list revb_routed_slew_edits $left]
-  incr added $::revb_routed_added
+  set before_round [revb_instance_count]
+  eco_round revb_slew [list revb_routed_slew_edits [expr {$budget - $added}]]
+  incr added [expr {[revb_instance_count] - $before_round}]
   revb_routed_round
   puts "eco: $added cells added of $budget allowed after the routed slew round"
   write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -367,5 +367,4 @@ proc revb_routed_slew_edits {budget} {
     unset_dont_touch $delay_cells
   }
   puts "eco: routed slew round resized $resized drivers and added $added cells of $budget"
-  set ::revb_routed_added $added
 }

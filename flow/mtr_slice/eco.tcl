@@ -63,22 +63,27 @@ proc eco_slow_nets {clock_nets} {
 # data net. Moved and new cells stand on free sites (eco_place_free), so
 # that no other cell moves and only the nets with wires over them are
 # routed again.
+# Give a driver its fastest flavour; returns 1 if its master changed
+proc eco_fastest_flavour {driver} {
+  set master [[$driver getMaster] getName]
+  for {set faster [eco_faster $master]} {$faster ne ""} {set faster [eco_faster $master]} {
+    set master $faster
+  }
+  if {$master eq [[$driver getMaster] getName]} {
+    return 0
+  }
+  # The database's name, brackets escaped, matches the cell itself
+  replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$master] 0]
+  return 1
+}
+
 proc eco_slew_edits {} {
   set nets [eco_slow_nets 1]
   set swaps [dict create]
   dict for {net clock} $nets {
     set driver [eco_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set master [[$driver getMaster] getName]
-    for {set faster [eco_faster $master]} {$faster ne ""} {set faster [eco_faster $master]} {
-      set master $faster
-    }
-    if {$master ne [[$driver getMaster] getName]} {
-      # The database's name, brackets escaped, matches the cell itself
-      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$master] 0]
-      dict set swaps [$driver getName] $master
+    if {$driver ne "" && [eco_fastest_flavour $driver]} {
+      dict set swaps [$driver getName] 1
     }
   }
   set nets [eco_slow_nets [expr {[env_var_equals ECO_CLOCK_NET_BUFFERS 1]}]]
@@ -117,16 +122,8 @@ proc eco_slew_flavours {} {
     if {$driver eq ""} {
       continue
     }
-    set cell [get_cells [$driver getName]]
-    set master [get_property $cell ref_name]
-    for {set faster [eco_faster $master]} {$faster ne ""} {set faster [eco_faster $master]} {
-      set master $faster
-    }
-    dict set ::eco_kept_cells [get_full_name $cell] 1
-    if {$master ne [get_property $cell ref_name]} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      incr swapped
-    }
+    dict set ::eco_kept_cells [get_full_name [get_cells [$driver getName]]] 1
+    incr swapped [eco_fastest_flavour $driver]
   }
   puts "eco: [dict size $nets] slow nets, $swapped of their drivers given their fastest flavour"
 }
