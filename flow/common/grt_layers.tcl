@@ -7,3 +7,6 @@
 # (fastroute.tcl) stays with the placer's routability estimate
 # (runs/slice_route.rst).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Pad the pin-dense cells in the route's repairs too (padding.tcl)
+source $::env(MTR_FLOW)/common/padding.tcl

@@ -14,6 +14,14 @@ if {[llength $::gate_direct]} {
   estimate_parasitics -placement
 }
 
+# Move the clock gates beside the trees that they drive, where the level
+# sets GATE_FOLLOW_DISTANCE (gate_follow.tcl)
+if {[env_var_exists_and_non_empty GATE_FOLLOW_DISTANCE]} {
+  source $::env(MTR_FLOW)/common/gate_follow.tcl
+  gate_follow $::env(GATE_FOLLOW_DISTANCE)
+  estimate_parasitics -placement
+}
+
 # Split the tree's slow nets, where the level sets a target (CLOCK_NET_SLEW,
 # ps at the slow corner on placement estimates): the tree builder left a
 # 120 um net to seven leaf buffers at the top (top-route-16, 198 ps at SS)

@@ -3,6 +3,9 @@
 source $::env(MTR_FLOW)/common/query.tcl
 set block [ord::get_db_block]
 
+# Pad the pin-dense cells in the tree stage's placements too (padding.tcl)
+source $::env(MTR_FLOW)/common/padding.tcl
+
 # Nearest point beside the macros
 # A top pin can lie over a slice, and a buffer placed there cannot be
 # legalized, so it moves just past the nearest edge of the macro under it.

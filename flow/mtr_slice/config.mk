@@ -33,6 +33,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 # against this halo.
 export MACRO_PLACE_HALO = 1.08 1.08
 export PDN_TCL = $(MTR_FLOW)/mtr_slice/pdn.tcl
+# Pitch of the M5 strap pairs (um). Each pair stacks vias from the M2 rails
+# through M3 and M4 at every rail it crosses, and those stacks take M3 and M4
+# tracks in the logic strip.
+export SLICE_M5_PITCH ?= 4.32
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -40,6 +44,25 @@ export PRE_IO_PLACEMENT_TCL = $(MTR_FLOW)/mtr_slice/io_placement.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
+# The fold's decode-and-merge cells keep a free site on either side
+# (flow/common/padding.tcl), and the clock gates of more than 16 registers
+# become ICGx3
+# (flow/mtr_slice/pre_detail_place.tcl).
+export PRE_DETAIL_PLACE_TCL = $(MTR_FLOW)/mtr_slice/pre_detail_place.tcl
+export PAD_MASTERS ?= AO32x1_ASAP7_75t_* AO22x1_ASAP7_75t_* OR4x1_ASAP7_75t_*
+export PAD_SITES ?= 1
+export SLICE_GATE_MASTER = ICGx3_ASAP7_75t_R
+export SLICE_GATE_LOADS = 16
+
+# Clock tree
+# Split each clock net over 65 ps at SS on placement estimates after the
+# tree (flow/common/post_cts.tcl), as at the top: the SRAM clock chains and
+# one branch of slot 0's tree ran 68 to 152 um between buffers in
+# slice-route-12 (runs/slice_route.rst).
+export CLOCK_NET_SLEW = 65
+# Clock gates further than this (um) from the subtree that they drive move
+# beside it after the tree (flow/common/gate_follow.tcl)
+export GATE_FOLLOW_DISTANCE = 8
 
 # Routing
 # More congestion iterations than the stock 30: the slice's route was still

@@ -77,7 +77,12 @@ switch $arrangement {
     # channels get three tenths of the free width each.
     set free_width [expr {$core_width - 5 * $sram_width - $back_gap}]
     set side_channel [expr {0.3 * $free_width}]
-    set centre_channel [expr {0.4 * $free_width}]
+    # SLICE_SIDE_CHANNEL (um), where set, fixes the pair channels' width
+    # and gives the centre channel the rest
+    if {[env_var_exists_and_non_empty SLICE_SIDE_CHANNEL]} {
+      set side_channel $::env(SLICE_SIDE_CHANNEL)
+    }
+    set centre_channel [expr {$free_width - 2 * $side_channel}]
     puts "Slice channels: $side_channel um, $centre_channel um, $side_channel um"
     set row_bottom [track_floor [expr {$core_top - $sram_height}] M4]
     set x_b0 [expr {$core_left + $sram_width + $side_channel}]
