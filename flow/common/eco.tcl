@@ -475,6 +475,24 @@ proc eco_detailed_route {name places} {
   puts "eco: round $name ends with $markers markers"
 }
 
+# Route again the nets that the flow's detailed route left markers on
+# Its last iterations work in windows around the markers and keep the rest
+# of a net's wire, so a marker against a fixed supply shape can stand through
+# every iteration. The nets are routed afresh, with marker passes as in a
+# round.
+proc eco_mend_markers {report} {
+  lassign [eco_marker_nets $report] markers nets
+  puts "eco: the route left $markers markers on [llength $nets] signal nets"
+  if {$markers == 0} {
+    return
+  }
+  if {![llength $nets]} {
+    error "eco: the route's markers name no signal net"
+  }
+  eco_destroy_nets $nets
+  eco_detailed_route mend {}
+}
+
 # Markers in a detailed route's report, and the signal nets that they name
 proc eco_marker_nets {report} {
   set block [ord::get_db_block]

@@ -172,6 +172,9 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   eco_report "repair estimate"
   return
 }
+# Mend the markers that the route left, before any timing on its wires
+eco_mend_markers $::env(REPORTS_DIR)/5_route_drc.rpt
+
 if {[info exists ::env(ECO_SLEW_ROUND)] && $::env(ECO_SLEW_ROUND)} {
   eco_round slew {eco_report "routed wires"; eco_slew_edits}
   eco_flavour_round
