@@ -53,6 +53,10 @@ export IO_PLACER_V = M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export SCAN_CHAINS = 9
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
+# Repair signal slew to 105 ps on estimates, not 120 ps, so that Rev B's
+# 100 ps limit leaves its ECO few nets to buffer: on top-route-22 it spent
+# its 2% of added cells with two output ports still over (revb-top-trial-5)
+export SLEW_MARGIN = 30
 
 # Clock tree
 # The builder spread the top's registers over 245 ps at SS; each far clock
