@@ -15,26 +15,7 @@ proc gate_follow {limit} {
     if {[info exists ::gate_direct] && [lsearch -index 0 $::gate_direct [$inst getName]] >= 0} {
       continue
     }
-    set net [pin_net $inst GCLK]
-    if {$net eq "NULL"} {
-      error "gate_follow: clock gate [$inst getName] has no output net"
-    }
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-      set sink [$term getInst]
-      if {$sink eq $inst} {
-        continue
-      }
-      set box [$sink getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {$xs eq {}} {
-      error "gate_follow: clock gate [$inst getName] clocks nothing"
-    }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [net_cells_centre $inst GCLK] x y count
     set box [$inst getBBox]
     set gx [expr {([$box xMin] + [$box xMax]) / 2}]
     set gy [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -44,7 +25,7 @@ proc gate_follow {limit} {
     }
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    puts [format "gate_follow: %s moved %.1f um to its %d loads" [$inst getName] $distance [llength $xs]]
+    puts [format "gate_follow: %s moved %.1f um to its %d loads" [$inst getName] $distance $count]
     incr moved
   }
   puts "gate_follow: $moved clock gates moved beside their loads"

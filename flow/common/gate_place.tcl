@@ -10,31 +10,12 @@ proc place_clock_gates {} {
     if {![string match ICG* [$master getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
       continue
     }
-    set net [pin_net $inst GCLK]
-    if {$net eq "NULL"} {
-      error "clock gate [$inst getName] has no output net"
-    }
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-      set sink [$term getInst]
-      if {$sink eq $inst} {
-        continue
-      }
-      set box [$sink getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {$xs eq {}} {
-      error "clock gate [$inst getName] clocks nothing"
-    }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [net_cells_centre $inst GCLK] x y count
     lassign [$inst getLocation] old_x old_y
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     set distance [to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
     if {$distance > 20} {
-      puts [format "gate_place: %s moved %.1f um to its %d registers" [$inst getName] $distance [llength $xs]]
+      puts [format "gate_place: %s moved %.1f um to its %d registers" [$inst getName] $distance $count]
     }
     incr moved
   }

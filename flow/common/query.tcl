@@ -53,3 +53,29 @@ proc track_ceil {microns layer} {
   set pitch [to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
   return [expr {ceil($microns / $pitch - 1e-6) * $pitch}]
 }
+
+# Centre of the cells on one pin's net of an instance, the instance left out,
+# and their count
+proc net_cells_centre {inst pin} {
+  set net [pin_net $inst $pin]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no net on $pin"
+  }
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set cell [$term getInst]
+    if {$cell eq $inst} {
+      continue
+    }
+    set box [$cell getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$xs eq {}} {
+    error "[$inst getName] drives nothing on $pin"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  return [list $x $y [llength $xs]]
+}

@@ -46,8 +46,7 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(MTR_FLOW)/common/guard.tcl
 # The fold's decode-and-merge cells keep a free site on either side
 # (flow/common/padding.tcl), and the clock gates of more than 16 registers
-# become ICGx3
-# (flow/mtr_slice/pre_detail_place.tcl).
+# become ICGx3 (flow/mtr_slice/pre_detail_place.tcl).
 export PRE_DETAIL_PLACE_TCL = $(MTR_FLOW)/mtr_slice/pre_detail_place.tcl
 export PAD_MASTERS ?= AO32x1_ASAP7_75t_* AO22x1_ASAP7_75t_* OR4x1_ASAP7_75t_*
 export PAD_SITES ?= 1
