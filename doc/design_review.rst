@@ -8,7 +8,12 @@ with a failing case. A second reading of the plan later found four more cases
 found in the design itself. Rows SF-1 to SF-8 come from a review of the
 slice's redrawn floorplan and of the fold's lane groups (``doc/plan.rst``,
 Sizes and Floorplan), read with the requirements alone before the slice's
-first full run at the new outline. Each row names the test or run that covers it. Bench runs are
+first full run at the new outline. Rows SG-1 to SG-4 come from a review of
+the slice's sparser M5 grid (``doc/plan.rst``, Power), read with the
+requirements and those two sections while slice-route-15 was being built,
+with drop figures taken on copies of slice-route-12's routed database whose
+grid alone was rebuilt, each with clock buffers moved in memory to the
+longest rail runs. Each row names the test or run that covers it. Bench runs are
 named by their plusargs (``test=NAME``). Every bench run passes (CI), and
 misses of the layout and timing checks are in ``signoff/pending``.
 
@@ -266,3 +271,41 @@ misses of the layout and timing checks are in ``signoff/pending``.
      - ``flow/mtr_slice/macros.tcl`` rounds each SRAM's y down onto the M4
        pitch, and ``place_macro`` snaps x to the pin tracks.
      - Pin access in the detailed route of slice-route-12
+   * - SG-1
+     - medium
+     - At the wider pitch the drop depends on where the clock buffers land.
+       On slice-route-12's placement with a 6.48 um pitch, one ``BUFx12f``
+       moved to the foot of the b0/member channel took the drop from 0.56%
+       to 0.78%, and two leaf buffers there to 0.88%; at 4.32 um, a leaf
+       buffer beside b1's SRAM clock buffer took it to 0.97% on ``VSS``,
+       against the slice's 1% share.
+     - One more M5 pair in each channel that the pitch misses and at the
+       east edge (SG-2).
+     - ``signoff``'s ``ir`` check on the final slice: 0.54% at 4.32 um
+       (slice-route-15b)
+   * - SG-2
+     - medium
+     - A channel can fall between two pairs on the wider pitch. At 6.48 um
+       no pair on the pitch lay in the a1/b1 channel (the grid generator
+       added one of its own, which ``pdn.tcl`` did not say), and the pairs
+       beside the macros stop inside their halos, short of the SRAM clock
+       buffers at the north edge.
+     - ``flow/mtr_slice/pdn.tcl`` adds a pair at the centre of each channel
+       with no pair on the pitch within 1 um, and one at the east edge.
+     - The grid stage's log (pairs added at x 20.5, 89.5 and 108.8 um at
+       4.32 um in slice-route-15b), ``signoff``'s ``ir`` check
+   * - SG-3
+     - low
+     - Fewer straps reach each SRAM's M4 supply pins (two or three per rail
+       at 6.48 um, seven or eight at 2.16 um), and the peak current per
+       M4-M5 via rises from 136 to 211 uA. The ASAP7 kit gives no current
+       limits, and ``signoff`` does not judge current density.
+     - None.
+     - Not checked: there is no limit to check against.
+   * - SG-4
+     - low
+     - The M5-M6 vias fall from 2,727 to 958. The M6 path from the top's
+       M7 vias to them lies in neither level's drop analysis, since the
+       slice's analysis takes its M6 supply pins as ideal.
+     - None.
+     - Not checked.

@@ -442,6 +442,16 @@ spread over bump pads of 16 um on a 40 um pitch for each rail, and the M8 and
 M9 straps are sized for the 2% share. The slice's own drop was 0.22% at
 170 x 144.99 um (slice-route-11).
 
+The slice's M5 pairs stand on a 4.32 um pitch. Each pair stacks vias from
+every M2 rail that it crosses through M3 and M4, so a denser grid takes
+tracks from the logic strip, where the fold's cells carry the most pins per
+area. At the first pitch of 2.16 um the slice's detailed route took 6 hours,
+and at 4.32 um 3 hours (``runs/slice_route.rst``, slice-route-15b). A channel
+that no pair on the pitch reaches gets a pair at its centre, and so does the
+east edge, so that no rail in a channel is fed only from the channel's foot.
+The slice's drop is 0.54% (slice-route-15b), against 0.22% on the first
+grid.
+
 The first top (430 x 346.68 um) dropped 2.73% on VDD and 3.51% on VSS in its
 sign-off run (top-route-11). Its pad list in ``signoff/mtr_top.toml`` had been
 generated on an earlier, 60 um lower floorplan, so the north strip had one

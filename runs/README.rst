@@ -877,6 +877,32 @@ not give.
      - -
      - -
      - ``slice_route.rst``
+   * - slice-route-15
+     - ``mtr_slice``
+     - frozen netlist; branch ``slice-r15`` commit 6492816 (M5 pairs on a
+       6.48 um pitch with pairs added in the channels and at the east edge,
+       fold cells padded, ``ICGx3`` gates moved beside their subtrees after
+       the tree), 7 threads
+     - detailed route; stopped in its 53rd iteration with 1 marker
+     - +1.9 (after the global route)
+     - 0
+     - -
+     - 0
+     - 1 from the 16th iteration (1 h 43 min) to the 53rd
+     - about 3,026
+     - ``slice_route.rst``
+   * - slice-route-15b
+     - ``mtr_slice``
+     - as slice-route-15 with a 4.32 um pitch (``SLICE_M5_PITCH=4.32``, the
+       flow of commit fc210a8), 7 threads; ``signoff`` at commit 6b0417a
+     - GDS; full ``signoff``: SIGNOFF OPEN (clocks, electrical)
+     - +8.0 (routed, extracted)
+     - 0
+     - +7.7 (routed, extracted)
+     - 0
+     - 0 after 23 iterations (3 h 00 min)
+     - 2,953
+     - ``slice_route.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn

@@ -915,3 +915,120 @@ pins at 87.7 ps at TT. It closes neither row and takes the hold margin that
 flat timing needs, so it stays behind its switch (``ECO_SLEW_FLAVOURS``,
 off in ``flow/mtr_slice/config.mk``) and the slice keeps slice-route-12's
 flavour ECO.
+
+slice-route-15 and -15b: a sparser M5 grid and clock gates beside their trees
+------------------------------------------------------------------------------
+
+The markers that held slice-route-13's route in its tail lay in the fold at
+x 60 to 95 um, y 10 to 25 um, mostly end-of-line and spacing markers on M2
+and M3, some of them shorts against ``VSS`` on M3 (its report after the 20th
+iteration). The slice's grid stacked vias from every M2 rail through M3 and M4
+to each M5 strap on a 2.16 um pitch, two and a half times as dense as the
+platform's own grid (5.4 um), and each stack takes M3 and M4 tracks along
+its strap through the whole strip. The grid had room to spare: 0.22% of drop
+against the slice's 1% share.
+
+Both runs started from the frozen netlist with three changes, each at a
+cause (trial branch ``slice-r15``, commit 6492816, 7 threads each, side by
+side; on main as commit fc210a8):
+
+- M5 strap pairs on a wider pitch, with one more pair in each channel that
+  the pitch misses and at the east edge (``flow/mtr_slice/pdn.tcl``,
+  ``SLICE_M5_PITCH``): 6.48 um in slice-route-15, 4.32 um in -15b. On
+  slice-route-12's routed database with only the grid rebuilt, ``signoff``'s
+  ``ir`` check read 0.22% at 2.16 um, 0.58% at 4.32 um and 0.56% at 6.48 um.
+  A review of the change (``doc/design_review.rst``, SG-1 to SG-4) showed
+  that the wider pitch alone left the a1/b1 channel without a pair, and that
+  one clock buffer moved to the longest rail run took the drop to 0.88% at
+  6.48 um, which the added pairs answer.
+- The fold's free site on either side of its ``AO32x1``, ``AO22x1`` and
+  ``OR4x1`` cells, and ``ICGx3`` clock gates, as in slice-route-13.
+- Each clock gate further than 8 um from the subtree that it drives moves to
+  it once the tree is built (``flow/common/gate_follow.tcl``). In -15b seven
+  gates moved 12.0 to 56.8 um, the slot gates 41.9 and 56.8 um. The slot 1
+  gate's long output net had cost slice-route-13 55.2 ps of setup at global
+  route.
+
+A first start of slice-route-15 at 6.48 um without the added pairs placed
+and routed globally (0 overflow, 272.9 mm, setup +20.9 ps) before the grid
+script changed under it and its flow began again from the grid, and a
+duplicate start was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - slice-route-13
+     - slice-route-15 (6.48 um)
+     - slice-route-15b (4.32 um)
+   * - Hold buffers after the tree
+     - 479
+     - 520
+     - 480
+   * - Setup at SS after the global route's repairs
+     - -55.2 ps
+     - +1.9 ps
+     - +10.3 ps
+   * - Global route: overflow, wire
+     - 0, 283.5 mm
+     - 0, 280.1 mm
+     - 0, 281.5 mm
+   * - M3 resources, usage
+     - 183,195, 68.3%
+     - 193,971, 65.9%
+     - 191,003, 65.8%
+   * - Markers after iterations 0, 3, 9, 12
+     - 29,716, 4,376, 602, 202
+     - 23,657, 2,773, 257, 85
+     - 23,657, 2,719, 292, 150
+   * - Detailed route
+     - 103 markers after 22 iterations (4 h 39 min, 8 threads), stopped
+     - 1 marker from the 16th iteration (1 h 43 min) to the 53rd, stopped
+     - no marker after 23 iterations, 3 h 00 min
+
+slice-route-15 reached 26 markers in 1 h 32 min and one from its 16th
+iteration: an M4 spacing marker between the register tree's root net, which
+keeps a double-spacing rule, and a ``VSS`` via stack at x 66.5 um, y 17.0 um.
+The router kept it through every later iteration, some of 14 minutes, and the
+run was stopped in its 53rd once slice-route-15b had finished. The slice's
+ECO now routes the nets that the route's markers name again before its
+flavour round (``eco_mend_markers``, commit 61afb52); it has not yet run on
+such a marker.
+
+slice-route-15b's route took half of slice-route-12's time. Its flavour ECO
+in the route step took setup at SS from -19.6 to +8.0 ps (50 swaps) with hold
+at FF +7.7 ps, on the ECO's own extraction. Its sign-off and own checks
+(commit 6b0417a, the same flow as the trial's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - slice-route-12 after its ECO
+     - slice-route-15b
+   * - Signal pins over 150 ps at SS (``electrical``)
+     - 29, worst 255.3 ps
+     - 18, worst 242.1 ps (``_21974_/A1``)
+   * - Register clock pins over 60 ps at TT (``clocks``)
+     - 14, worst 88.8 ps
+     - 10, worst 113.9 ps (``u_sweep.g_slot[0].data[10]``)
+   * - Clock-net transition at SS (own check, 70 ps)
+     - 199.4 ps at slot 1's gate
+     - 173.0 ps at FF, 170.6 ps at SS, at ``sram_clock_u_link_a0_u_ram/A``
+   * - SRAM clock lead at FF (own check, 45 ps)
+     - 70.4 ps
+     - 39.8 ps
+   * - Hold buffers, SLVT, utilization
+     - 0.76%, 0.7%, 47.0%
+     - 1.35% (547), 0.6%, 47.0%
+   * - Standard-cell area after the route
+     - 
+     - 2,953 um2
+
+The gates beside their trees took the slot gates off the list of slow clock
+nets, but the slowest clock net is now an SRAM clock chain, the SRAM clocks
+lead the registers by less than the 45 ps that the SRAM hold needs, and one
+leaf of slot 0's tree stays slow: the tree stage's split put a buffer for
+that leaf's 16 registers at (79.4, 48.4) um, over ``u_link_a1``'s SRAM,
+because its registers stand on both sides of it. Those three are the next
+causes to mend in the tree stage, before the route.
