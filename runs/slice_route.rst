@@ -1026,8 +1026,18 @@ at FF +7.7 ps, on the ECO's own extraction. Its sign-off and own checks
      - 2,953 um2
 
 The gates beside their trees took the slot gates off the list of slow clock
-nets, but the slowest clock net is now an SRAM clock chain, the SRAM clocks
-lead the registers by less than the 45 ps that the SRAM hold needs, and one
+nets, but the slowest clock net is now an SRAM clock chain, and the SRAM
+clocks lead the registers by less than the 45 ps that the SRAM hold needs.
+The tree stage hangs each SRAM's clock 120 ps ahead of the registers' mean on
+placement estimates. That mean fell from 289.0 to 263.4 ps at SS, so the
+target (143.4 ps) lay ahead of the clock root net itself, and every SRAM hung
+on the root or the first tree net at 200.7 to 258.8 ps::
+
+   sram_clock: register mean arrival 263.4 ps, SRAM target 143.4 ps
+   sram_clock: u_link_a0.u_ram clock 206.3 ps (target 143.4), from core_clk_root
+   sram_clock: u_link_a1.u_ram clock 257.9 ps (target 143.4), from clknet_0_core_clk_root
+
+Also one
 leaf of slot 0's tree stays slow: the tree stage's split put a buffer for
 that leaf's 16 registers at (79.4, 48.4) um, over ``u_link_a1``'s SRAM,
 because its registers stand on both sides of it. Those three are the next
