@@ -12,7 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SLICE_M5_PITCH) -offset 1.5
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_offset 1.5
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $::env(SLICE_M5_PITCH) -offset $m5_offset
 
 # One more M5 pair in each channel and at the east edge
 # On the wider pitch a channel can fall between two pairs, and its rails
@@ -40,12 +43,12 @@ foreach span [lsort -real -index 0 $spans] {
 }
 lappend centres [expr {$core_right - 1.0}]
 foreach centre $centres {
-  set offset [expr {$centre - 0.156 - $core_left}]
-  set nearest [expr {1.5 + round(($offset - 1.5) / $::env(SLICE_M5_PITCH)) * $::env(SLICE_M5_PITCH)}]
+  set offset [expr {$centre - $m5_width - $m5_spacing / 2 - $core_left}]
+  set nearest [expr {$m5_offset + round(($offset - $m5_offset) / $::env(SLICE_M5_PITCH)) * $::env(SLICE_M5_PITCH)}]
   if {abs($offset - $nearest) < 1.0} {
     continue
   }
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SLICE_M5_PITCH) -offset $offset -number_of_straps 1
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $::env(SLICE_M5_PITCH) -offset $offset -number_of_straps 1
   puts [format "pdn: M5 pair added at x %.3f um" $centre]
 }
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504

@@ -30,5 +30,5 @@ puts "pre_detail_place: $sized clock gates made $::env(SLICE_GATE_MASTER)"
 # registers' centre, the tree builder balanced each gate's clock pin as a
 # register's, so its registers came a whole subtree later than the others:
 # the update registers' inputs missed hold by 112.8 ps after the tree, and
-# hold repair added 1,136 buffers, against 437 with the gates in place
-# (runs/slice_route.rst, slice-route-13).
+# hold repair added 1,136 buffers, against 437 in slice-route-12
+# (runs/slice_route.rst, slice-route-13a).
