@@ -58,6 +58,8 @@
       "+test=reset_core +seed=2",
       "+test=reset_cfg +seed=3",
       "+test=reset_both +seed=4",
+      "+test=reset_cfg_held +seed=10",
+      "+test=reset_core_phase +seed=11",
       "+test=contention +seed=5 +cfg_period_ns=1.1",
       "+test=relink +seed=6 +cfg_period_ns=1.1",
       "+test=reach +seed=7 +cfg_period_ns=1.1",

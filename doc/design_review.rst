@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a failing case. A second reading of the plan later found four more cases
-(R2-1 to R2-4). Rows F-1 to F-3 are faults that the models and the testbench
-found in the design itself. Rows SF-1 to SF-8 come from a review of the
-slice's redrawn floorplan and of the fold's lane groups (``doc/plan.rst``,
+(R2-1 to R2-4). Rows F-1 to F-7 are faults that the models, the testbench
+and the layout runs found in the design itself. Rows SF-1 to SF-8 come from
+a review of the slice's redrawn floorplan and of the fold's lane groups (``doc/plan.rst``,
 Sizes and Floorplan), read with the requirements alone before the slice's
 first full run at the new outline. Rows SG-1 to SG-4 come from a review of
 the slice's sparser M5 grid (``doc/plan.rst``, Power), read with the
@@ -163,17 +163,19 @@ misses of the layout and timing checks are in ``signoff/pending``.
      - A request raised in the first ``cfg_clk`` cycle after a 16-cycle core
        reset is issued before the core's ready flag has crossed, and is
        aborted although the core was already out of reset.
-     - A ``cfg_clk`` reset synchronizer takes the core reset at once and
-       holds the front end until the ready flag has fallen.
-     - ``test=reset_core``, model ``register_port`` (``BUG_SHORT_FLAG``)
+     - The front end acts on ``reg_req`` one edge after sampling it, and so
+       against the synchronized ready flag as it stood before the request
+       rose. The flag falls two ``core_clk`` cycles after ``core_rst_n``.
+     - ``test=reset_core``, ``test=reset_core_phase``, model
+       ``register_port`` (``BUG_SHORT_FLAG``)
    * - F-3
      - high
      - A request raised as ``cfg_rst_n`` is released meets the front end still
        in its synchronized reset, which then waits for ``reg_req`` to fall
        while the user waits for ``reg_ack``.
-     - The front end leaves reset idle once ``reg_req`` has been low during
-       the reset.
-     - ``test=reset_cfg``, ``test=reset_both``
+     - The front end leaves reset idle once ``reg_req`` has been low at one
+       of the reset's edges.
+     - ``test=reset_cfg``, ``test=reset_both``, ``test=reset_cfg_held``
    * - F-4
      - high
      - The top's flow hung the slices' clock pins on the built tree by
@@ -201,6 +203,31 @@ misses of the layout and timing checks are in ``signoff/pending``.
        by the testbench (``doc/plan.rst``, Test).
      - Top placement run of this pass (worst setup slack at SS), all nine
        testbench runs and ``+bad_test_controls``
+   * - F-6
+     - high
+     - A write request raised just after a ``cfg_clk`` edge and held through
+       a ``cfg_rst_n`` that fell before the next edge was issued at the
+       release, because the front end left its reset idle whenever it had
+       been idle as the reset began. ``IRQ_ENABLE`` took the held write, and
+       its acknowledge answered the next read with 0.
+     - A request that is high at the reset's first edge sends the front end
+       to its hold state, which it leaves only once ``reg_req`` is low at an
+       edge. The front end samples its synchronized reset and ``reg_req`` in
+       one register stage, so every register of it acts on the reset of the
+       same edge.
+     - ``test=reset_cfg_held``
+   * - F-7
+     - high
+     - The front end's copy of the core reset, asserted at once, was data for
+       its state, request, acknowledge and read-data registers and for the
+       clock gate of the address. A core reset within tens of picoseconds of
+       a ``cfg_clk`` edge could split them, so that an access never ended or
+       completed with data that was neither its own nor all ones, or that an
+       old access was made again in the cleared core.
+     - The front end reads the core's state only through the ready flag's
+       synchronizer, which is low through the reset and its clear.
+     - model ``register_port`` (``BUG_UNSYNCED_FLAG``),
+       ``test=reset_core_phase``
    * - SF-1
      - low
      - 319 pins at two M5 tracks need 30.6 um, but the M5 straps take 8 of

@@ -13,7 +13,7 @@ MODEL_FAULTS_repair := BUG_NO_PENDING BUG_EXTEND_IDLE BUG_NO_LAP_RESTART \
 MODEL_FAULTS_slice_pipeline := BUG_NO_BYPASS BUG_BYPASS_PENDING BUG_EARLY_TARGET \
 	BUG_ONE_FLIP BUG_REFOLD_EARLY BUG_LAP_WAITS_FOR_ACCESS
 MODEL_FAULTS_register_port := BUG_SHORT_CFG_RESET BUG_NO_FLUSH BUG_RESET_ADDRESS \
-	BUG_RESET_RDATA BUG_SHORT_FLAG BUG_REPLAY BUG_NO_ABORT
+	BUG_RESET_RDATA BUG_SHORT_FLAG BUG_REPLAY BUG_NO_ABORT BUG_UNSYNCED_FLAG
 
 .PHONY: all model model-faults
 

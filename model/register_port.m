@@ -9,6 +9,7 @@ const
   BUG_NO_ABORT: false;
   BUG_NO_FLUSH: false;
   BUG_RESET_ADDRESS: false;
+  BUG_UNSYNCED_FLAG: false;
 
   TAGS: 3;
   RESETS: 2;
@@ -65,6 +66,21 @@ begin
   return t;
 end;
 
+-- in-reset flag as one front-end register sees it
+-- With BUG_UNSYNCED_FLAG each register also reads core_flag itself and can
+-- miss a change made just before the edge. flag_sync[1] holds the value that
+-- core_flag had at the previous edge.
+function flag_seen(missed: boolean): boolean;
+begin
+  if !BUG_UNSYNCED_FLAG then
+    return flag_sync[2];
+  elsif missed then
+    return flag_sync[1] | flag_sync[2];
+  else
+    return core_flag | flag_sync[2];
+  end;
+end;
+
 -- reset the cfg domain
 procedure reset_front();
 begin
@@ -75,7 +91,15 @@ begin
     undefine front_tag;
   end;
   reg_ack := false;
-  undefine reg_rdata;
+
+  -- Clear reg_rdata and keep it between accesses when the front end reads
+  -- the raw flag, because reg_ack can then rise without loading it.
+  if BUG_UNSYNCED_FLAG then
+    reg_rdata := CLEARED;
+  else
+    undefine reg_rdata;
+  end;
+
   ack_sync[1] := false;
   ack_sync[2] := false;
   flag_sync[1] := false;
@@ -219,17 +243,30 @@ begin
 end;
 
 -- one cfg_clk edge, front end and master together
-ruleset start: boolean do
+ruleset start: boolean; missed_state: boolean; missed_req: boolean;
+        missed_tag: boolean; missed_ack: boolean; missed_rdata: boolean do
 rule "cfg_clk edge"
-  front != FRONT_RESET & (start -> (user = USER_IDLE & !reg_ack)) ==>
+  front != FRONT_RESET & (start -> (user = USER_IDLE & !reg_ack))
+  & ((missed_state | missed_req | missed_tag | missed_ack | missed_rdata)
+     -> (BUG_UNSYNCED_FLAG & core_flag != flag_sync[1])) ==>
 var
   acknowledged: boolean;
   in_reset: boolean;
+  state_flag: boolean;
+  request_flag: boolean;
+  tag_flag: boolean;
+  ack_flag: boolean;
+  rdata_flag: boolean;
   requested: boolean;
   completed: boolean;
 begin
   acknowledged := ack_sync[2];
   in_reset := flag_sync[2];
+  state_flag := flag_seen(missed_state);
+  request_flag := flag_seen(missed_req);
+  tag_flag := flag_seen(missed_tag);
+  ack_flag := flag_seen(missed_ack);
+  rdata_flag := flag_seen(missed_rdata);
   requested := reg_req;
   completed := reg_ack;
   ack_sync[2] := ack_sync[1];
@@ -250,14 +287,36 @@ begin
     end;
 
   case FRONT_IDLE:
-    if requested & !in_reset & !acknowledged then
-      front_req := true;
-      front_tag := user_tag;
-      front := FRONT_ISSUE;
+    if requested & !acknowledged then
+      if !request_flag then
+        front_req := true;
+      end;
+      if !tag_flag then
+        front_tag := user_tag;
+      end;
+      if !state_flag then
+        front := FRONT_ISSUE;
+      end;
     end;
 
   case FRONT_ISSUE:
-    if in_reset & !BUG_NO_ABORT then
+    if BUG_UNSYNCED_FLAG then
+      -- each register ends the access on its own view of the flag
+      if request_flag | acknowledged then
+        front_req := false;
+      end;
+      if ack_flag | acknowledged then
+        reg_ack := true;
+      end;
+      if rdata_flag then
+        reg_rdata := ALL_ONES;
+      elsif acknowledged then
+        reg_rdata := core_rdata;
+      end;
+      if state_flag | acknowledged then
+        front := FRONT_DONE;
+      end;
+    elsif in_reset & !BUG_NO_ABORT then
       front_req := false;
       if BUG_REPLAY then
         front := FRONT_IDLE;
@@ -276,7 +335,9 @@ begin
   case FRONT_DONE:
     if !requested then
       reg_ack := false;
-      undefine reg_rdata;
+      if !BUG_UNSYNCED_FLAG then
+        undefine reg_rdata;
+      end;
       front := FRONT_IDLE;
     end;
 

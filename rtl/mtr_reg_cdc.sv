@@ -5,8 +5,6 @@ module mtr_reg_cdc (
   input  logic        cfg_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_reset_n,
-  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
@@ -33,63 +31,65 @@ module mtr_reg_cdc (
   } state_t;
 
   state_t      state_q;
+  logic        reset_n_q;
+  logic        in_reset_q;
+  logic        reg_req_q;
   logic        request_q;
   logic        ack_q;
   logic [31:0] rdata_q;
   logic        ack_sync;
   logic        ready_sync;
   logic        idle_sync;
-  logic        core_up;
-  logic        core_usable;
   logic        issue;
   logic        issue_clk;
   logic        write_q;
   logic [15:0] address_q;
   logic [31:0] wdata_q;
 
-  // Bring the core's ack and ready flag to cfg_clk
+  // Sample the cfg reset and the request at one edge
+  // Every register below then sees the reset and the request of the same edge,
+  // so a reset that falls between two edges never splits them.
+  always_ff @(posedge cfg_clk) begin
+    reset_n_q <= cfg_rst_n;
+    in_reset_q <= ~reset_n_q;
+    reg_req_q <= reg_req;
+  end
+
+  // Bring the core's ack, ready and idle flags to cfg_clk
+  // The ready flag is low through the core reset and its clear, so it also
+  // serves as the synchronized core-in-reset flag.
   mtr_sync u_ack_sync (
     .clk     (cfg_clk),
-    .rst_n   (cfg_rst_n),
+    .rst_n   (reset_n_q),
     .async_in(core_ack),
     .sync_out(ack_sync)
   );
 
   mtr_sync u_ready_sync (
     .clk     (cfg_clk),
-    .rst_n   (cfg_rst_n),
+    .rst_n   (reset_n_q),
     .async_in(core_ready),
     .sync_out(ready_sync)
   );
 
-  // Take the core reset at once, because the ready flag needs two cfg_clk edges to fall
-  mtr_reset_sync u_core_reset_sync (
-    .clk      (cfg_clk),
-    .rst_in_n (core_reset_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_up)
-  );
-
   mtr_sync u_idle_sync (
     .clk     (cfg_clk),
-    .rst_n   (cfg_rst_n),
+    .rst_n   (reset_n_q),
     .async_in(core_idle),
     .sync_out(idle_sync)
   );
 
-  assign core_usable = core_up & ready_sync;
-
   // Issue only to a ready, idle core whose previous ack has fallen
   // The idle flag leaves reset low, so an access that the core still finishes after a cfg reset is never taken for a new one.
-  assign issue = (state_q == IDLE) & reg_req & core_usable & idle_sync & ~ack_sync;
+  assign issue = (state_q == IDLE) & reg_req_q & ready_sync & idle_sync & ~ack_sync;
 
   always_ff @(posedge cfg_clk) begin
-    // Leave reset idle only once reg_req has been low during it, so a request held
-    // through the reset is not issued twice, while one raised at the release is taken.
-    if (!cfg_rst_n) begin
-      if (state_q == IDLE || !reg_req) begin
+    // Hold a request that is high at the reset's first edge until it has been low at an edge
+    // A request held through the reset is then never issued, and one raised later in the reset is taken at the release.
+    if (!reset_n_q) begin
+      if (!reg_req_q) begin
         state_q <= IDLE;
-      end else begin
+      end else if (!in_reset_q) begin
         state_q <= HOLD;
       end
       request_q <= 1'b0;
@@ -105,7 +105,7 @@ module mtr_reg_cdc (
         end
         WAIT: begin
           // Abort on core reset, never replaying the access
-          if (!core_usable) begin
+          if (!ready_sync) begin
             request_q <= 1'b0;
             ack_q <= 1'b1;
             rdata_q <= ABORT_DATA;
@@ -118,7 +118,7 @@ module mtr_reg_cdc (
           end
         end
         default: begin
-          if (!reg_req) begin
+          if (!reg_req_q) begin
             ack_q <= 1'b0;
             state_q <= IDLE;
           end
@@ -149,7 +149,8 @@ module mtr_reg_cdc (
     .sync_out(core_request)
   );
 
-  assign reg_ack = ack_q;
+  // Drop the acknowledge at the first edge of a cfg reset
+  assign reg_ack = ack_q & reset_n_q;
   assign reg_rdata = rdata_q;
   assign core_write = write_q;
   assign core_address = address_q;

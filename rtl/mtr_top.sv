@@ -257,8 +257,6 @@ module mtr_top (
     .cfg_rst_n   (cfg_reset_n),
     .core_clk    (core_clk),
     .core_rst_n  (reset_n_q),
-    .core_reset_n(core_reset_n),
-    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_write   (reg_write),

@@ -25,11 +25,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/mtr_fold.sv" -match "*'scan_en'"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mtr_fold.sv" -match "*'fold_active'"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mtr_fold.sv" -match "*'fold_accept'"
 
-// Core reset into the cfg_clk domain
-// The synchronized core reset also resets the cfg_clk side's core-in-reset
-// flag asynchronously (mtr_reg_cdc), on purpose.
-lint_off -rule SYNCASYNCNET -file "*rtl/mtr_top.sv" -match "*'mtr_top.core_reset_n'"
-
 // Assertion guard
 // reset_seen starts at zero in simulation only and has no load outside the
 // sweep's assertions.

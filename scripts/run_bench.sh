@@ -39,9 +39,12 @@ bench=$(read_design bench)
 period=$(read_design period)
 models="$out/fakeram_256x128.v $out/fakeram_256x64.v macros/fakeram7_128x64.sv $out/seq_cells.v"
 
+# Build without the variable lifetime optimization
+# Verilator 5.046 drops a store that comes before a call in the same loop body
+# when that optimization is on, so the variable keeps its value from before the loop.
 echo "run_bench: building with Verilator"
 start=$(date +%s)
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -fno-life --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -Wno-ZERODLY -Wno-SPECIFYIGN -Irtl --top-module mtr_tb -Mdir "$out/obj" -o mtr_tb \
   $bench $rtl $models > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "run_bench: build failed"; exit 1; }
 echo "run_bench: built in $(( $(date +%s) - start )) s"

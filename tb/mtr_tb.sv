@@ -117,6 +117,9 @@ module mtr_tb;
 
   always @(posedge bus.cfg_clk) if (env != null && $realtime > 0) env.cfg_edge();
 
+  // Count every acknowledge rise, however short
+  always @(posedge bus.reg_ack) if (env != null && $realtime > 0) env.ack_rise();
+
   always begin
     wait (env != null);
     @(env.drive);

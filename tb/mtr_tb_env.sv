@@ -3,6 +3,12 @@
 package mtr_tb_env_pkg;
   import mtr_ref_pkg::*;
 
+  // An acknowledge needs the edge that takes the request and two synchronizer edges
+  localparam int ACK_EDGES_MIN = 3;
+
+  // Cycles in which reg_ack is watched after a request held through a reset falls
+  localparam int HELD_WATCH_CYCLES = 24;
+
   class mtr_env;
     virtual mtr_tb_if vif;
     event   drive;
@@ -318,6 +324,8 @@ package mtr_tb_env_pkg;
     longint irq_rise_cycle;
     bit     irq_level;
 
+    realtime core_step_time;
+
     task automatic core_step();
       logic [3:0]   ready_now;
       logic [3:0]   rsp_now;
@@ -329,6 +337,7 @@ package mtr_tb_env_pkg;
       bit           all_offered;
 
       cycle++;
+      core_step_time = $realtime;
       ready_now = vif.lk_req_ready;
       rsp_now = vif.lk_rsp_valid;
       reach_ready_now = vif.reach_ready;
@@ -356,7 +365,7 @@ package mtr_tb_env_pkg;
           hold_armed[p] = 1'b1;
         end else if (rsp_now[p] !== 1'b0) begin
           fail($sformatf("lk_rsp_valid[%0d] is %b", p, rsp_now[p]));
-        end else if (hold_armed[p] && links !== last_links[p]) begin
+        end else if (hold_armed[p] && !core_low && links !== last_links[p]) begin
           fail($sformatf("port %0d links changed to %h while lk_rsp_valid is low", p, links));
           last_links[p] = links;
         end
@@ -458,10 +467,30 @@ package mtr_tb_env_pkg;
     int          cfg_edges_in_reset;
     int          worst_access_cfg;
     realtime     cfg_step_time;
+    longint      cfg_edge_count;
+    longint      reg_rise_edges;
+
+    // Acknowledge rises, counted by the bench module at the pin
+    int          ack_rises;
+    longint      ack_rise_edges;
+    realtime     ack_rise_time;
+
+    // Leave the register port to the test, which drives it at times of its own
+    bit          reg_direct;
 
     function automatic void cfg_edge();
+      cfg_edge_count++;
       if (!pin_cfg_rst_n) cfg_edges_in_reset++;
       else cfg_edges_in_reset = 0;
+    endfunction
+
+    // In direct mode the test may lower reg_req at the falling edge that cfg_step samples, so the
+    // check that an acknowledge answers a request is made here, at the rise itself.
+    function automatic void ack_rise();
+      if (reg_direct && pin_cfg_rst_n && pin_reg_req !== 1'b1) fail("reg_ack rose without a request");
+      ack_rises++;
+      ack_rise_edges = cfg_edge_count;
+      ack_rise_time = $realtime;
     endfunction
 
     task automatic cfg_step();
@@ -479,11 +508,15 @@ package mtr_tb_env_pkg;
           reg_done = 1'b1;
           reg_state = REG_IDLE;
         end
-        pin_reg_req = 1'b0;
+        if (!reg_direct) pin_reg_req = 1'b0;
         ack_prev = 1'b0;
         return;
       end
       if (ack_now !== 1'b0 && ack_now !== 1'b1) fail($sformatf("reg_ack is %b", ack_now));
+      if (reg_direct) begin
+        ack_prev = (ack_now === 1'b1);
+        return;
+      end
       if (ack_now === 1'b1 && !ack_prev && pin_reg_req !== 1'b1)
         fail("reg_ack rose without a request");
 
@@ -531,6 +564,7 @@ package mtr_tb_env_pkg;
       pin_reg_req = 1'b1;
       reg_cmd_valid = 1'b0;
       reg_rise_cycle = cycle;
+      reg_rise_edges = cfg_edge_count;
       reg_start_cfg = cfg_cycle;
       reg_state = REG_WAIT_ACK;
     endfunction
@@ -1635,6 +1669,546 @@ package mtr_tb_env_pkg;
     endtask
 
     //--------------------------------------------------------------------------
+    // Register port requests around a configuration reset
+    //--------------------------------------------------------------------------
+
+    longint      port_rise_edges;
+    int          port_rises_before;
+    longint      port_ack_cycle;
+    logic [31:0] irq_enable_value;
+
+    function automatic string access_name(bit write);
+      string name;
+      name = write ? "write" : "read";
+      return name;
+    endfunction
+
+    // Drive the register port from the test
+    task automatic port_raise(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
+      if (vif.reg_ack !== 1'b0) fail($sformatf("reg_ack %b when the request to %h is raised", vif.reg_ack, addr));
+      pin_reg_write = write;
+      pin_reg_addr = addr;
+      pin_reg_wdata = wdata;
+      pin_reg_req = 1'b1;
+      port_rise_edges = cfg_edge_count;
+      port_rises_before = ack_rises;
+      ->drive;
+    endtask
+
+    task automatic port_lower();
+      pin_reg_req = 1'b0;
+      ->drive;
+    endtask
+
+    // Wait a bounded time for the acknowledge, then finish the handshake
+    task automatic port_finish(input int limit, output logic [31:0] rdata, output bit done);
+      done = 1'b0;
+      rdata = 'x;
+      for (int i = 0; i < limit && !done; i++) begin
+        @(negedge vif.cfg_clk);
+        if (vif.reg_ack === 1'b1) begin
+          done = 1'b1;
+          rdata = vif.reg_rdata;
+          port_ack_cycle = cycle;
+        end
+      end
+      port_lower();
+      if (!done) begin
+        fail($sformatf("no reg_ack for the %s of %h within %0d cfg cycles", access_name(pin_reg_write),
+                       pin_reg_addr, limit));
+        return;
+      end
+      for (int i = 0; i < limit; i++) begin
+        @(negedge vif.cfg_clk);
+        if (vif.reg_ack === 1'b0) return;
+      end
+      fail($sformatf("reg_ack stays high after reg_req fell, address %h", pin_reg_addr));
+    endtask
+
+    // Check that exactly one acknowledge rose, late enough to answer the request
+    function automatic void check_own_ack(string what, int rises_before, longint rise_edges);
+      if (ack_rises != rises_before + 1)
+        fail($sformatf("%s: reg_ack rose %0d times for one request", what, ack_rises - rises_before));
+      else if (ack_rise_edges - rise_edges < ACK_EDGES_MIN)
+        fail($sformatf("%s: reg_ack rose %0d cfg_clk edges after the request, too early to be its own",
+                       what, ack_rise_edges - rise_edges));
+    endfunction
+
+    // Read with the handshake, and check that every acknowledge since rises_before is the read's
+    task automatic read_counted(input logic [15:0] addr, input string what, input int rises_before,
+                                output logic [31:0] rdata);
+      reg_read(addr, rdata);
+      check_own_ack(what, rises_before, reg_rise_edges);
+    endtask
+
+    task automatic read_own(input logic [15:0] addr, input string what, output logic [31:0] rdata);
+      read_counted(addr, what, ack_rises, rdata);
+    endtask
+
+    task automatic expect_own(input logic [15:0] addr, input logic [31:0] value, input string what);
+      logic [31:0] rdata;
+      read_own(addr, what, rdata);
+      if (rdata !== value) fail($sformatf("%s (address %h): read %h, expected %h", what, addr, rdata, value));
+    endtask
+
+    // Time plain reads of ID from reg_req rise to reg_ack rise
+    // Take each figure after the last call of the loop body, because the Life pass of Verilator 5.046
+    // drops a store that a call follows in the same loop body and reads the value from before the loop.
+    task automatic time_plain_reads(input int count);
+      int fastest;
+      int slowest;
+      int edges;
+      fastest = 1000;
+      slowest = 0;
+      for (int i = 0; i < count; i++) begin
+        cfg_wait(pick_range(0, 3));
+        expect_own(REG_ID, ID_VALUE, "plain ID read");
+        edges = int'(ack_rise_edges - reg_rise_edges);
+        if (edges < fastest) fastest = edges;
+        if (edges > slowest) slowest = edges;
+      end
+      plain_read_edges = slowest;
+      note($sformatf("plain register read %0d to %0d cfg cycles from reg_req rise to reg_ack rise", fastest, slowest));
+    endtask
+
+    int plain_read_edges;
+
+    function automatic int unused_link();
+      bit used[LINKS];
+      for (int l = 0; l < LINKS; l++) used[l] = 1'b0;
+      for (int d = 0; d < DESTS; d++) if (model.reachable[d]) used[model.pick[d]] = 1'b1;
+      for (int l = 0; l < LINKS; l++) if (!used[l] && link_up_cmd[l]) return l;
+      for (int l = 0; l < LINKS; l++) if (!used[l]) return l;
+      return 0;
+    endfunction
+
+    // Leave repair_done set and dest_lost clear with only dest_lost enabled, so irq is low
+    // A write of 1 to IRQ_ENABLE then raises irq, which shows at the pin that the write was made.
+    task automatic arm_irq();
+      logic [31:0] status;
+      int link;
+      reg_write_word(REG_IRQ_ENABLE, 32'h2);
+      irq_enable_value = 32'h2;
+      reg_read(REG_IRQ_STATUS, status);
+      if (!status[IRQ_REPAIR_DONE]) begin
+        // Toggle a link that no pick uses, so the repair changes nothing
+        link = unused_link();
+        set_links(link_up_cmd ^ onehot(7'(link)));
+        model_pass();
+        for (int poll = 0; poll < 40 && !status[IRQ_REPAIR_DONE]; poll++) reg_read(REG_IRQ_STATUS, status);
+        if (!status[IRQ_REPAIR_DONE]) fail($sformatf("IRQ_STATUS %h: repair_done not set after link %0d changed", status, link));
+      end
+      if (status[IRQ_DEST_LOST]) reg_write_word(REG_IRQ_STATUS, 32'h2);
+      core_wait(8);
+      if (irq_level) fail("irq high with only dest_lost enabled and clear");
+    endtask
+
+    // Hold a write of IRQ_ENABLE through a cfg reset that falls before the request's first edge
+    // With read_at_once the read back is raised as soon as the request falls, so that a late
+    // acknowledge of the held write would answer it. Otherwise reg_ack is watched first.
+    task automatic held_write_trial(input real offset, input int hold, input bit read_at_once, input int group);
+      logic [31:0] rdata;
+      int rises_before;
+      int high_samples;
+      int samples;
+      int remaining;
+      longint irq_mark;
+      longint lowered_edges;
+      bit watching;
+      string what;
+
+      what = $sformatf("write of 1 held through a cfg reset %0.2f ns after reg_req and %0d cycles after the release",
+                       offset, hold);
+      irq_mark = irq_rise_cycle;
+      if (irq_level) fail("irq high before a held write");
+      rises_before = ack_rises;
+      high_samples = 0;
+      samples = 0;
+      watching = 1'b1;
+      reg_direct = 1'b1;
+
+      // Raise the write just after an edge and lower cfg_rst_n before the next one
+      @(posedge vif.cfg_clk);
+      #(0.1);
+      port_raise(1'b1, REG_IRQ_ENABLE, 32'h1);
+      #(offset);
+      pin_cfg_rst_n = 1'b0;
+      ->drive;
+
+      fork
+        begin
+          repeat (CFG_RESET_MIN) @(posedge vif.cfg_clk);
+          #(cfg_period * (0.1 + 0.8 * ($urandom % 100) / 100.0));
+          pin_cfg_rst_n = 1'b1;
+          ->drive;
+
+          // Keep the request for a few edges after the release
+          repeat (hold) @(posedge vif.cfg_clk);
+          @(negedge vif.cfg_clk);
+          port_lower();
+          lowered_edges = cfg_edge_count;
+          if (!read_at_once) repeat (HELD_WATCH_CYCLES) @(negedge vif.cfg_clk);
+          watching = 1'b0;
+        end
+        while (watching) begin
+          @(negedge vif.cfg_clk);
+          samples++;
+          if (vif.reg_ack !== 1'b0) high_samples++;
+        end
+      join
+      reg_direct = 1'b0;
+      if (high_samples != 0)
+        fail($sformatf("%s: reg_ack high in %0d of %0d cycles", what, high_samples, samples));
+
+      // Read back, then read two known values so that a late answer shows
+      if (read_at_once) begin
+        read_counted(REG_IRQ_ENABLE, $sformatf("IRQ_ENABLE read at once after the %s", what), rises_before, rdata);
+        remaining = int'(lowered_edges + HELD_WATCH_CYCLES - cfg_edge_count);
+        if (remaining > 0) repeat (remaining) @(negedge vif.cfg_clk);
+        if (ack_rises != rises_before + 1)
+          fail($sformatf("%s: reg_ack rose %0d times by %0d cycles after the request fell, with one read",
+                         what, ack_rises - rises_before, HELD_WATCH_CYCLES));
+      end else begin
+        if (ack_rises != rises_before)
+          fail($sformatf("%s: reg_ack rose %0d times", what, ack_rises - rises_before));
+        read_own(REG_IRQ_ENABLE, $sformatf("IRQ_ENABLE after the %s", what), rdata);
+      end
+      if (rdata !== 32'h2) fail($sformatf("IRQ_ENABLE %h after the %s, expected 00000002", rdata, what));
+      expect_own(member_addr(group, 1), model.member_word(group, 1), $sformatf("member high half after the %s", what));
+      expect_own(REG_ID, ID_VALUE, $sformatf("ID after the %s", what));
+      core_wait(4);
+      if (irq_rise_cycle != irq_mark || irq_level)
+        fail($sformatf("irq rose at cycle %0d after the %s", irq_rise_cycle, what));
+
+      // Restore the enable after a miss, so that each trial starts alike
+      if (rdata !== 32'h2 || irq_level) begin
+        reg_write_word(REG_IRQ_ENABLE, 32'h2);
+        core_wait(8);
+      end
+    endtask
+
+    // Raise a request with reg_req low through a cfg reset: in the first cycle after the release
+    // (low_edges 0), or during the reset after low_edges edges with reg_req low
+    task automatic late_request_trial(input int trial, input int low_edges, input int group);
+      real fall_phase;
+      real release_phase;
+      real delay;
+      realtime release_time;
+      bit write;
+      bit done;
+      logic [15:0] addr;
+      logic [31:0] wdata;
+      logic [31:0] expected;
+      logic [31:0] rdata;
+      string when;
+      string what;
+
+      // Choose the access
+      write = 1'b0;
+      wdata = '0;
+      case (trial % 4)
+        0: begin
+          addr = REG_IRQ_ENABLE;
+          expected = irq_enable_value;
+        end
+        1: begin
+          write = 1'b1;
+          addr = REG_IRQ_ENABLE;
+          wdata = 32'((trial / 4) % 4);
+          if (wdata == irq_enable_value) wdata = wdata ^ 32'h1;
+        end
+        2: begin
+          addr = member_addr(group, 1);
+          expected = model.member_word(group, 1);
+        end
+        default: begin
+          addr = REG_ID;
+          expected = ID_VALUE;
+        end
+      endcase
+      if (low_edges > 0) when = $sformatf("after %0d cfg reset edges with reg_req low", low_edges);
+      else when = "in the first cycle after a cfg reset";
+      what = $sformatf("%s of %h raised %s", access_name(write), addr, when);
+
+      // Reset with the port idle, and raise the request in the reset if asked
+      fall_phase = cfg_period * (0.1 + 0.8 * ($urandom % 100) / 100.0);
+      release_phase = cfg_period * (0.2 + 0.7 * ($urandom % 100) / 100.0);
+      reg_direct = 1'b1;
+      @(posedge vif.cfg_clk);
+      #(fall_phase);
+      pin_cfg_rst_n = 1'b0;
+      ->drive;
+      fork
+        begin
+          repeat (CFG_RESET_MIN) @(posedge vif.cfg_clk);
+          #(release_phase);
+          pin_cfg_rst_n = 1'b1;
+          ->drive;
+          release_time = $realtime;
+        end
+        if (low_edges > 0) begin
+          repeat (low_edges) @(posedge vif.cfg_clk);
+          delay = (low_edges < CFG_RESET_MIN ? cfg_period : release_phase) * (0.05 + 0.85 * ($urandom % 100) / 100.0);
+          #(delay);
+          port_raise(write, addr, wdata);
+        end
+      join
+
+      // Otherwise raise it between the release and the second edge after it
+      if (low_edges <= 0) begin
+        delay = 0.05 + (2.0 * cfg_period - release_phase - 0.1) * ((trial % 12) + ($urandom % 100) / 100.0) / 12.0;
+        #(delay);
+        port_raise(write, addr, wdata);
+      end
+      port_finish(reg_timeout, rdata, done);
+      reg_direct = 1'b0;
+      if (!done) return;
+      check_own_ack(what, port_rises_before, port_rise_edges);
+      if (ack_rise_time < release_time) fail($sformatf("%s: reg_ack rose in the cfg reset", what));
+      if (rdata === ABORTED_RDATA && !write) fail($sformatf("%s: answered with %h", what, rdata));
+
+      // Check the data, then read a known value so that a late answer shows
+      if (write) begin
+        irq_enable_value = wdata;
+        expect_own(REG_IRQ_ENABLE, wdata, $sformatf("IRQ_ENABLE after the %s", what));
+      end else if (rdata !== expected) begin
+        fail($sformatf("%s: read %h, expected %h", what, rdata, expected));
+      end
+      expect_own(member_addr(group, 1), model.member_word(group, 1), $sformatf("member read after the %s", what));
+    endtask
+
+    task automatic test_reset_cfg_held();
+      real offsets[$];
+      int holds[$];
+      int group;
+      logic [63:0] bitmap;
+      bit at_once;
+      string how;
+
+      bring_up(12, 6);
+      lk_mode = LK_RANDOM;
+      lk_rate = 60;
+      lk_ports = 4'hF;
+      time_plain_reads(8);
+
+      // Give one group a high half that no other register here can return
+      group = populated[0];
+      bitmap = model.member[group] | 64'h0000_0300_0000_0000;
+      write_member(group, bitmap);
+      arm_irq();
+
+      // Write held through a cfg reset: the reset spread over the cycle, every hold length, both reads
+      offsets = '{0.05, 0.05, 0.85, 0.85, 0.05, 0.05, 0.85, 0.85};
+      holds = '{2, 11, 2, 11, 2, 11, 2, 11};
+      for (int k = 0; k < 20; k++) begin
+        offsets.push_back(0.05 + 0.8 * (k + ($urandom % 100) / 100.0) / 20.0);
+        holds.push_back(2 + (k * 7) % 10);
+      end
+      foreach (offsets[i]) begin
+        at_once = (i % 2) == (i < 4 ? 0 : 1);
+        how = at_once ? "read at once" : "watched";
+        note($sformatf("write of IRQ_ENABLE held through a cfg reset %0.2f ns after reg_req, %0d cycles after the release, %s",
+                       offsets[i] * cfg_period, holds[i], how));
+        held_write_trial(offsets[i] * cfg_period, holds[i], at_once, group);
+      end
+
+      // Requests raised after the reset began, with reg_req low at a reset edge
+      note("requests raised in the first cycle after a cfg reset");
+      for (int trial = 0; trial < 12; trial++) late_request_trial(trial, 0, group);
+      note("requests raised during a cfg reset after reg_req was low at an edge");
+      for (int trial = 0; trial < 12; trial++) late_request_trial(trial, 1 + trial % CFG_RESET_MIN, group);
+      lookups_off();
+      scan_all(1'b0);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Core reset at every phase of a cfg_clk cycle, seen at the register port
+    //--------------------------------------------------------------------------
+
+    longint core_fall_edges;
+    longint core_fall_cycle;
+
+    // Pulse core_rst_n for its minimum from now
+    // A fall on a falling edge of core_clk is moved 20 ps, so that core_step never samples the
+    // ready outputs in the same time step as the pin.
+    task automatic core_reset_now();
+      if ($realtime - core_step_time < 0.01 || core_step_time + core_period - $realtime < 0.01) #(0.02);
+      pin_core_rst_n = 1'b0;
+      ->drive;
+      model_core_reset();
+      core_fall_edges = cfg_edge_count;
+      core_fall_cycle = cycle;
+      repeat (CORE_RESET_MIN) @(posedge vif.core_clk);
+      #(core_period * (0.05 + 0.3 * ($urandom % 100) / 100.0));
+      pin_core_rst_n = 1'b1;
+      ->drive;
+    endtask
+
+    // Judge one access against the last core reset
+    // A read returns pre when the core served it before the reset and post when it served it after the clear.
+    function automatic void judge_core_access(string what, bit write, logic [31:0] rdata, access_end_e how,
+                                              longint rise_edges, longint ack_cycle,
+                                              logic [31:0] pre, logic [31:0] post);
+      bit raised_late;
+      bit served_after;
+      raised_late = rise_edges >= core_fall_edges + 2;
+      served_after = ack_cycle > ready_rise_cycle;
+      if (how != ACCESS_DONE) begin
+        fail($sformatf("%s never ended", what));
+        return;
+      end
+      if (rdata === ABORTED_RDATA) begin
+        if (raised_late)
+          fail($sformatf("%s raised %0d cfg cycles after the one in which core_rst_n fell was aborted",
+                         what, rise_edges - core_fall_edges));
+        else if (ack_cycle < core_fall_cycle)
+          fail($sformatf("%s answered %h before core_rst_n fell", what, rdata));
+        return;
+      end
+      if (raised_late && !served_after)
+        fail($sformatf("%s raised in cfg cycle %0d after the fall was answered before the ports were ready",
+                       what, rise_edges - core_fall_edges));
+      // A request raised before the fall may be served after the clear, because the front end
+      // holds one that it has not yet issued, for instance while the previous acknowledge falls.
+      if (!write && rdata !== (served_after || raised_late ? post : pre))
+        fail($sformatf("%s raised %0d cfg cycles from the fall: read %h, expected %h", what,
+                       rise_edges - core_fall_edges, rdata, served_after || raised_late ? post : pre));
+    endfunction
+
+    // Access outstanding at a core reset that falls phase ns after a cfg_clk edge, edges after reg_req
+    task automatic core_phase_trial(input bit write, input real phase, input int edges);
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      logic [31:0] final_value;
+      access_end_e first_how;
+      access_end_e second_how;
+      longint first_rise;
+      longint second_rise;
+      longint first_ack;
+      longint second_ack;
+      longint irq_mark;
+      bit made_before;
+      bit first_after;
+      string when;
+      string what;
+
+      what = $sformatf("%s of IRQ_ENABLE with core_rst_n %0.2f ns after cfg edge %0d of the access", access_name(write),
+                       edges == 0 ? cfg_period / 2.0 + phase / 2.0 : phase, edges);
+      arm_irq();
+      irq_mark = cycle;
+
+      // Issue the access and a read after it, and reset the core under them
+      fork
+        begin
+          reg_access(write, REG_IRQ_ENABLE, 32'h1, first_data, first_how);
+          first_rise = reg_rise_edges;
+          first_ack = reg_ack_cycle;
+          reg_access(1'b0, REG_IRQ_ENABLE, '0, second_data, second_how);
+          second_rise = reg_rise_edges;
+          second_ack = reg_ack_cycle;
+        end
+        begin
+          // Edge 0 is the cycle of reg_req itself, which rises at the falling edge
+          wait (reg_state == REG_WAIT_ACK);
+          repeat (edges) @(posedge vif.cfg_clk);
+          if (edges == 0) #(phase / 2.0);
+          else #(phase);
+          core_reset_now();
+        end
+      join
+      wait_ready(1200);
+
+      // Read what stands after the clear, then a known value
+      read_own(REG_IRQ_ENABLE, $sformatf("IRQ_ENABLE after the %s", what), final_value);
+      expect_own(REG_ID, ID_VALUE, $sformatf("ID after the %s", what));
+      made_before = irq_rise_cycle >= irq_mark && irq_rise_cycle <= reset_entry_cycle + 1;
+      first_after = first_how == ACCESS_DONE && first_data !== ABORTED_RDATA && first_ack > ready_rise_cycle;
+      when = first_after ? "after the clear" : "before the clear";
+      if (made_before) when = {when, ", irq rose before the reset"};
+      note($sformatf("%s: %h %s, then %h, finally %h", what, first_data, when, second_data, final_value));
+
+      // A write lands after the clear only when it was answered after the clear, and never twice
+      if (write) begin
+        if (final_value !== 32'h0 && final_value !== 32'h1)
+          fail($sformatf("IRQ_ENABLE %h after the %s, expected 0 or 1", final_value, what));
+        else if (final_value === 32'h1 && made_before)
+          fail($sformatf("%s made twice: irq rose before the reset and IRQ_ENABLE is 1 after the clear", what));
+        else if (final_value === 32'h1 && !first_after)
+          fail($sformatf("%s answered %h before the clear, but IRQ_ENABLE is 1 after it (replayed)", what, first_data));
+        else if (final_value === 32'h0 && first_after)
+          fail($sformatf("%s answered after the clear, but IRQ_ENABLE is 0", what));
+        if (first_how == ACCESS_DONE && first_data !== ABORTED_RDATA && first_ack < core_fall_cycle &&
+            irq_rise_cycle < irq_mark)
+          fail($sformatf("%s answered before the reset, but irq never rose", what));
+      end else if (final_value !== 32'h0) begin
+        fail($sformatf("IRQ_ENABLE %h after a core reset, expected 0", final_value));
+      end
+      judge_core_access(what, write, first_data, first_how, first_rise, first_ack, 32'h2, 32'h0);
+      judge_core_access($sformatf("read after the %s", what), 1'b0, second_data, second_how, second_rise, second_ack,
+                        write ? 32'h1 : 32'h2, final_value);
+    endtask
+
+    // Raise a request in the second cfg cycle after the one in which core_rst_n falls, or later
+    task automatic core_late_trial(input int kind, input real phase, input int after, input real delay);
+      logic [31:0] rdata;
+      bit done;
+      logic [15:0] addr;
+      logic [31:0] expected;
+      string what;
+
+      addr = kind == 2 ? REG_ID : REG_IRQ_ENABLE;
+      expected = kind == 2 ? ID_VALUE : 32'h0;
+      what = $sformatf("%s of %h raised %0.2f ns into cfg cycle %0d after the one in which core_rst_n fell %0.2f ns after an edge",
+                       access_name(kind == 1), addr, delay, 2 + after, phase);
+      reg_direct = 1'b1;
+      @(posedge vif.cfg_clk);
+      #(phase);
+      fork
+        core_reset_now();
+        begin
+          repeat (2 + after) @(posedge vif.cfg_clk);
+          #(delay);
+          port_raise(kind == 1, addr, 32'h1);
+        end
+      join
+      port_finish(reg_timeout, rdata, done);
+      reg_direct = 1'b0;
+      wait_ready(1200);
+      if (!done) return;
+      check_own_ack(what, port_rises_before, port_rise_edges);
+      judge_core_access(what, kind == 1, rdata, ACCESS_DONE, port_rise_edges, port_ack_cycle, expected, expected);
+      if (kind == 1) expect_own(REG_IRQ_ENABLE, 32'h1, $sformatf("IRQ_ENABLE after the %s", what));
+      else expect_own(REG_ID, ID_VALUE, $sformatf("ID after the %s", what));
+    endtask
+
+    task automatic test_reset_core_phase();
+      bring_up(8, 4);
+      lk_mode = LK_RANDOM;
+      lk_rate = 40;
+      lk_ports = 4'hF;
+      time_plain_reads(8);
+
+      // Reset the core under a read and a write, the fall swept over the cfg cycle
+      note(outcome(CORE_RESET_DURING_ACCESS));
+      for (int step = 0; step < 25; step++) begin
+        for (int write = 0; write < 2; write++) begin
+          core_phase_trial(write[0], cfg_period * (0.005 + 0.99 * (step + ($urandom % 100) / 100.0) / 25.0),
+                           (step + 3 * write) % (plain_read_edges + 5));
+        end
+      end
+
+      // Requests raised from the second cfg cycle after the fall, in the reset and in the clear
+      note("requests raised from the second cfg cycle after core_rst_n fell");
+      for (int step = 0; step < 25; step++)
+        core_late_trial(step % 3, cfg_period * (0.005 + 0.99 * (step + ($urandom % 100) / 100.0) / 25.0), 0,
+                        0.05 + 0.01 * ($urandom % 100));
+      for (int step = 0; step < 12; step++)
+        core_late_trial(step % 3, cfg_period * (0.05 + 0.9 * ($urandom % 100) / 100.0), 1 + (step * 7) % 26,
+                        cfg_period * (0.005 + 0.99 * ($urandom % 100) / 100.0));
+      lookups_off();
+    endtask
+
+    //--------------------------------------------------------------------------
     // Contention: ports on one slice, read-back against lookups, sweep writes
     //--------------------------------------------------------------------------
 
@@ -2727,16 +3301,18 @@ package mtr_tb_env_pkg;
     task automatic run();
       note($sformatf("seed %0d, core period %0.3f ns, cfg period %0.1f ns", seed, core_period, cfg_period));
       case (test_name)
-        "workload":   test_workload();
-        "reset_core": test_reset_core();
-        "reset_cfg":  test_reset_cfg();
-        "reset_both": test_reset_both();
-        "contention": test_contention();
-        "relink":     test_relink();
-        "reach":      test_reach();
-        "member":     test_member();
-        "random":     test_random();
-        default:      fail($sformatf("unknown test %s", test_name));
+        "workload":         test_workload();
+        "reset_core":       test_reset_core();
+        "reset_cfg":        test_reset_cfg();
+        "reset_both":       test_reset_both();
+        "reset_cfg_held":   test_reset_cfg_held();
+        "reset_core_phase": test_reset_core_phase();
+        "contention":       test_contention();
+        "relink":           test_relink();
+        "reach":            test_reach();
+        "member":           test_member();
+        "random":           test_random();
+        default:            fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
   endclass
