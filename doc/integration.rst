@@ -417,6 +417,17 @@ synchronized reset through a register and have no reset pin of their own at
 the chip. With ``test_mode`` high the synchronizers pass the pins straight
 through. What each reset does is specified in :doc:`interface` (Resets).
 
+A core reset clears every reachability mask, and each destination stays
+unreachable until its mask arrives again, so your link-layer side must send
+every destination's mask again after each core reset.
+
+You may raise register accesses at any time around a core reset. The front
+end sees the reset only through a synchronizer, and it either holds an access
+until the core is ready or aborts it. An aborted access ends with ``reg_ack``
+and ``reg_rdata`` = ``0xFFFF_FFFF`` and is never replayed, so repeat it once
+``STATUS.init_done`` is set if ``STATUS.reset_seen`` shows that the core was
+reset.
+
 Register port
 -------------
 
@@ -426,10 +437,8 @@ the keep-out. Drive ``reg_req``, ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` from ``cfg_clk`` registers, and hold all but ``reg_req``
 stable until ``reg_ack`` rises. The budget is 4 ns each way against the
 top's ``cfg_clk`` registers. The crossing to ``core_clk`` is inside the top,
-so you need no synchronizer. An access takes about 8 ``cfg_clk`` cycles plus
-the core's time. An access that a core reset aborts ends with ``reg_ack`` and
-``reg_rdata`` = ``0xFFFF_FFFF``. The register map is in :doc:`interface`
-(Register map).
+so you need no synchronizer. An access takes about 5 ``cfg_clk`` cycles plus
+the core's time. The register map is in :doc:`interface` (Register map).
 
 What was run
 ------------

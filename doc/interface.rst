@@ -77,7 +77,8 @@ Port ``p`` of a 4-port bus uses bits ``[11p+10:11p]`` of ``lk_req_group`` and
      - in
      - 16, 32
      - cfg
-     - word address and write data, stable while ``reg_req`` is high
+     - word address and write data, stable from the rise of ``reg_req``
+       until ``reg_ack`` rises
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1, 32
@@ -123,8 +124,9 @@ During a core reset ``lk_rsp_links`` is not defined: it can show the sets of
 lookups that the reset drops.
 
 Each port has a two-entry skid buffer, so ``lk_req_ready`` is a register
-output. A port holds one cycle of ``lk_req_ready`` low only when its buffer is
-full. When two or more ports address one slice in a cycle, the request crossbar
+output. Out of reset and its clear, ``lk_req_ready[p]`` is high in a cycle
+exactly when the port's buffer held fewer than two entries after the previous
+edge. When two or more ports address one slice in a cycle, the request crossbar
 grants one of them per slice and cycle in round-robin order, and the others wait
 in their buffers. Four requests that address four different slices are all
 granted in the same cycle, so the engine sustains four lookups per cycle.
@@ -174,24 +176,28 @@ The register port is a four-phase handshake on ``cfg_clk``:
    request only after ``reg_ack`` is low.
 
 An access to the core crosses to ``core_clk`` through request and acknowledge
-synchronizers, so a register access takes about 8 ``cfg_clk`` cycles plus the
+synchronizers, so a register access takes about 5 ``cfg_clk`` cycles plus the
 core time. Member and link-set accesses wait for their slice (see
-`Contention`_). Every access ends, within 64 core cycles of reaching the
-core plus the crossings, or is aborted by a core reset.
+`Contention`_). Every access ends within 128 core cycles of reaching the core
+plus the crossings, or is aborted by a core reset.
 
-An access that is outstanding when the core enters reset is aborted. The front
-end withdraws its request to the core and completes your access with
-``reg_ack`` and ``reg_rdata`` = ``0xFFFF_FFFF``. An aborted write may or may
-not have been made, and the core reset clears whatever it changed. An aborted
-access is never replayed. While the core is in reset or in its post-reset
-clear, a new request waits, and the front end issues it once the core is ready.
-Bit ``STATUS.reset_seen`` tells software that the core was reset.
+An access that the front end has issued to the core when the core enters reset
+is aborted. The front end withdraws its request to the core and completes your
+access with ``reg_ack`` and ``reg_rdata`` = ``0xFFFF_FFFF``. An aborted write
+may or may not have been made, and the core reset clears whatever it changed.
+An aborted access is never replayed. A request that the front end has not yet
+issued waits while the core is in reset or in its post-reset clear, and the
+front end issues it once the core is ready. Only a request that you raise up
+to the end of the ``cfg_clk`` cycle after the one in which ``core_rst_n``
+falls can still be issued and then aborted, so a request raised in the first
+``cfg_clk`` cycle after a 16-cycle core reset waits. Bit ``STATUS.reset_seen``
+tells software that the core was reset.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. Reads of an address not listed return 0 and
-writes to it are ignored. Both are acknowledged.
+Addresses are word addresses. An address or a bit that is not listed reads 0
+and ignores writes, and every access to it is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +219,8 @@ writes to it are ignored. Both are acknowledged.
    * - ``0x0002``
      - ``IRQ_STATUS``
      - W1C
-     - [0] ``repair_done``, [1] ``dest_lost``
+     - [0] ``repair_done``, [1] ``dest_lost``. A bit that is set in the cycle
+       of its write 1 to clear stays set.
    * - ``0x0003``
      - ``IRQ_ENABLE``
      - RW
@@ -229,7 +236,8 @@ writes to it are ignored. Both are acknowledged.
    * - ``0x0100`` + ``d``
      - ``PICK``
      - RO
-     - [6:0] pick of destination ``d``, [8] reachable
+     - [6:0] pick of destination ``d`` (0 until its first pick), [8]
+       reachable
    * - ``0x1000`` + ``2g`` + ``h``
      - ``MEMBER``
      - RW
@@ -251,8 +259,11 @@ the staged value.
 
 ``repair_done`` is set when a repair ends: every slice has finished its sweep,
 and no pass, pending pass or dirty mark remains. A repair starts at the first
-trigger after the engine was idle. ``REPAIR_CYCLES`` counts from that trigger's
-detection to the end. ``dest_lost`` is set when a pass makes a reachable
+trigger after the engine was idle. When ``repair_done`` is the only enabled bit
+and is clear as the repair starts, ``REPAIR_CYCLES`` reads 4 less than the
+cycles from the ``link_up`` change that started the repair to the rise of
+``irq``, and 6 less than the cycles from the acceptance of the reachability
+message that started it. ``dest_lost`` is set when a pass makes a reachable
 destination unreachable.
 
 Slice ports
@@ -322,41 +333,45 @@ Every slice port is on ``core_clk`` and registered inside the slice.
 
 Inside the slice, index bit 0 selects the SRAM of a pair and index bits 8:1 the
 row. The slice access address is ``{space, index[8:0], word[1:0]}``: space 0 is
-the member bitmap (``word[0]`` is the half), space 1 the link set (``word`` is
-the 32-bit word). The top forwards ``MEMBER`` and ``LINKSET`` accesses to the
-slice of the group, one access at a time. Every accepted access ends with one
-``acc_rdata_valid`` pulse. ``acc_ready`` is low from the acceptance until that
-pulse, and low until ``init_done``.
+the member bitmap (``word[0]`` is the half and ``word[1]`` is ignored), space 1
+the link set (``word`` is the 32-bit word). A write to space 1 changes nothing.
+The top forwards ``MEMBER`` and ``LINKSET`` accesses to the slice of the group,
+one access at a time. Every accepted access, a write to space 1 included, ends
+with one ``acc_rdata_valid`` pulse. ``acc_ready`` is low from the acceptance
+until that pulse, and low until ``init_done``.
 
 A lookup presented at the slice inputs in cycle ``s`` is registered at edge
 ``s``, reads the version array with the flip bypass in cycle ``s + 1``, reads
 its SRAM in cycle ``s + 2``, and leaves the response register in cycle
 ``s + 4``. Nothing stalls this pipeline.
 
-A pick message writes the slice's copy of that destination's pick and
-reachable bit. A sweep message (start and extend behave alike) ORs
-``upd_dirty`` into the slice's sweep vector and starts a full lap of 512
-groups from the slice's current position, whether the slice was idle or
-sweeping. ``sweep_busy`` is high from the second cycle after the message reaches
-the slice inputs until the lap has ended and every fold of it has been written
-and flipped. The sweep vector is then cleared. The top sends a sweep message
-only after the picks that it covers, on the same channel, and ignores
-``sweep_busy`` for 6 cycles after sending.
+A pick message writes the slice's copy of that destination's pick and reachable
+bit. A sweep message (start and extend behave alike) ORs ``upd_dirty`` into the
+slice's sweep vector and starts a full lap of 512 groups from the slice's
+current position, whether the slice was idle or sweeping. ``sweep_busy`` is
+high from the second cycle after the message reaches the slice inputs until the
+lap has ended and every fold of it has been written and flipped. The sweep
+vector is then cleared, except that a sweep message arriving in the cycle of
+the clear keeps the old marks. The top sends a sweep message only after the
+picks that it covers, on the same channel, and ignores ``sweep_busy`` for 6
+cycles after sending.
 
 A sweep visits one group per cycle at ``FOLD_WIDTH`` = 64 and one per two
-cycles at 32. A group none of whose members is in the sweep vector is skipped.
-Otherwise its members' picks are folded into a new set, which waits in the
-pending-write slot of its index parity. A write goes to the bank that is not
-active in the cycle it is made (the version bit read with the pending flip
-bypassed), and the version bit flips at the same clock edge as the write. The
-two slots are independent, and both can write on one edge, because the version
-array has one flip per cycle for each index parity. A fold that finds its slot
-full waits.
+cycles at 32. A group none of whose members is in the sweep vector is skipped,
+which takes one cycle at either ``FOLD_WIDTH``. Otherwise its members' picks
+are folded into a new set, which waits in the pending-write slot of its index
+parity. A write goes to the bank that is not active in the cycle it is made
+(the version bit read with the pending flip bypassed), and the version bit
+flips at the same clock edge as the write. The two slots are independent, and
+both can write on one edge, because the version array has one flip per cycle
+for each index parity. A fold that finds its slot full waits.
 
 When a pending write or a link-set read-back has lost its SRAM to lookups for
 16 cycles in a row, ``lk_hold`` is high for one cycle, and again after each
-further 16 losses. The request crossbar then grants no lookup to that slice in
-the next cycle, which frees every SRAM of the slice three cycles later.
+further 16 losses. When ``lk_hold`` is high in cycle ``t``, the request
+crossbar grants that slice no lookup in cycle ``t + 1``, so no lookup is at the
+slice inputs in cycle ``t + 2`` and every SRAM of the slice is free of lookups
+in cycle ``t + 4``.
 
 Contention
 ----------
@@ -419,18 +434,23 @@ top's synchronized core reset through one more register.
      - Resets the core. ``lk_req_ready`` and ``reach_ready`` fall in the
        cycle in which the pin falls. Accepted lookups without a response, a
        reachability message not yet flipped, pending picks, sweeps and writes
-       are dropped. After the release, the slices clear bank A and the member
+       are dropped, and the slices' copies of the picks are reset to
+       unreachable. After the release, the slices clear bank A and the member
        bitmaps and the top clears both mask copies (about 260 cycles). The
-       ports stay not ready until then. The top then runs one pass. An
+       ports stay not ready until then. The top then runs one pass. It is a
+       repair, so it sets ``repair_done``, and ``REPAIR_CYCLES`` reads 135. An
        outstanding register access is aborted as described above.
    * - ``cfg_rst_n`` alone
      - 4 ``cfg_clk`` cycles with the clock running
      - Resets the front end. ``reg_ack`` falls. An access that the core has
        captured is finished by the core, which then waits for the request to
-       fall. After its reset the front end takes a new access only once it has
-       seen ``reg_req`` low and the core's acknowledge is low, so an access
-       held through the reset is not issued again. A write in flight lands
-       once or not at all.
+       fall. After its reset the front end takes a request once ``reg_req``
+       has been low at one of its ``cfg_clk`` edges since the reset began. A
+       request held high through the whole reset is never taken, and one
+       raised later during the reset, or in the first cycle after
+       ``cfg_rst_n`` rises, is taken at the release. The front end issues it
+       once the core's acknowledge is low. A write in flight lands once or
+       not at all.
    * - Both together
      - both of the above
      - Both of the above. No access is outstanding afterwards.

@@ -383,19 +383,27 @@ fakeram's 50 ps hold, which is typical-only and so holds at every corner,
 without buffers. Rev A also reports FF hold on every SRAM pin at 10 ps of
 uncertainty.
 
-``cfg_clk`` clocks only the register front end in ``mtr_reg_cdc``. It crosses
-to ``core_clk`` through a request synchronizer and back through an
-acknowledge synchronizer, with address and data held stable between them.
-These crossings are bounded by ``set_max_delay`` at one ``core_clk`` period.
+``cfg_clk`` clocks only the register front end in ``mtr_reg_cdc``. Its
+request crosses to ``core_clk`` through a two-flop synchronizer, with address
+and data held stable until the acknowledge. The front end reads the core's
+state only through two-flop synchronizers of its own: the acknowledge, whose
+read data is held stable until the request falls, and the core's ready and
+idle flags. These crossings are bounded by ``set_max_delay`` at one
+``core_clk`` period.
 
 Resets
 ~~~~~~
 
-Each domain has a reset synchronizer that asserts at once and releases after
-two edges. All other registers reset synchronously, because ASAP7 scan
-flip-flops have no asynchronous reset. The slices take the top's synchronized
-core reset through a register. What each reset does and its minimum length are
-in :doc:`interface`.
+Each reset pin has a synchronizer in its own domain that asserts at once and
+releases after two edges. All other registers reset synchronously, because
+ASAP7 scan flip-flops have no asynchronous reset. The slices take the top's
+synchronized core reset through a register. The register front end samples its
+synchronized reset and ``reg_req`` in one register stage at each edge and acts
+on both at the next. The synchronizer asserts untimed, so without that stage a
+reset falling close to an edge could reach some front-end registers an edge
+before the others. With it every front-end register acts on the reset and the
+request of the same edge, at the cost of one ``cfg_clk`` cycle per access.
+What each reset does and its minimum length are in :doc:`interface`.
 
 Test
 ~~~~
@@ -512,9 +520,15 @@ The models settled these rules, which the RTL follows:
   one-cycle acknowledge of an access that the core finishes after a
   ``cfg_rst_n`` therefore never completes a later access, whatever the length
   of the cfg reset beyond its minimum.
-- The core-in-reset flag is raised at once by the core reset through a
-  ``cfg_clk`` reset synchronizer and held through the post-reset clear, so an
-  access raised in the first cycle after a short core reset waits instead of
-  being issued to a core that is about to clear.
+- The front end learns of a core reset only from the core's ready flag, which
+  is low from two ``core_clk`` cycles after ``core_rst_n`` falls until the
+  post-reset clear ends. A flag taken at once would reach the front-end
+  registers untimed, and one of them could act on it an edge before another.
+  An access issued before the flag has crossed is aborted. The clear lasts
+  longer than 3 ``cfg_clk`` edges plus 2 ``core_clk`` edges, so the withdrawn
+  request has left the core's synchronizer before the core can take it. The
+  front end acts on ``reg_req`` one edge after sampling it, and then sees the
+  flag as it stood at the last ``cfg_clk`` edge before the request was raised,
+  so a request raised after the core reset has ended waits.
 - An access that the core finished before its reset can still complete with
   its own data. Only an access still outstanding at the core is aborted.
