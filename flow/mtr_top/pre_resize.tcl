@@ -102,4 +102,29 @@ foreach inst $reset_cells {
   $inst setLocation [expr {$target_x + $offset}] $target_y
   incr offset [[$inst getMaster] getWidth]
 }
-puts [format "pre_resize: %d core reset cells moved to (%.2f, %.2f) um" [llength $reset_cells] [to_microns $target_x] [to_microns $target_y]]
+
+# Remove the buffers that global placement left on core_reset_n
+# They follow the old place, and repair_design would chain the new tree
+# through them, so that reach_ready's gate hung behind the west run.
+set reset_buffers {}
+set nets [list $reset_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach term [$net getITerms] {
+    set cell [$term getInst]
+    if {![$term isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} {
+      continue
+    }
+    lappend reset_buffers [$cell getName]
+    foreach out [$cell getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend nets [$out getNet]
+      }
+    }
+  }
+}
+if {[llength $reset_buffers] > 0} {
+  remove_buffers {*}$reset_buffers
+}
+puts [format "pre_resize: %d core reset cells moved to (%.2f, %.2f) um, %d buffers of core_reset_n removed" [llength $reset_cells] [to_microns $target_x] [to_microns $target_y] [llength $reset_buffers]]
