@@ -903,6 +903,44 @@ not give.
      - 0 after 23 iterations (3 h 00 min)
      - 2,953
      - ``slice_route.rst``
+   * - slice-route-16
+     - ``mtr_slice``
+     - commit e0e48bb (slice-route-15b's flow), 14 threads; ``signoff`` at
+       commit 516171c
+     - GDS and the top's views; full ``signoff``: clocks and electrical
+       open, as slice-route-15b, and ``record`` failed on the bench's
+       figures (renewed with ``--only bench --record``)
+     - +8.0 (routed, extracted)
+     - 0
+     - +7.7 (routed, extracted)
+     - 0
+     - 0 after 23 iterations (2 h 36 min)
+     - 2,953
+     - ``slice_route.rst``
+   * - top-trial-23a
+     - ``mtr_top``
+     - commit 622e744, slice views from slice-route-16's global-route
+       database (estimated parasitics), 6 threads
+     - detailed route, stopped in its first iteration
+     - -73.5 (after the global route's repair, output ``reach_ready``)
+     - -
+     - -16.3
+     - 0
+     - 7,627 at 90% of the first iteration
+     - -
+     - ``top_floorplan.rst``
+   * - top-trial-23b
+     - ``mtr_top``
+     - top-trial-23a's global placement, commit 516171c (the core reset
+       synchronizer moved above ``reach_ready``), 6 threads
+     - global route's repair, stopped
+     - -181.1 (output ``reach_ready``, during the repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_floorplan.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn

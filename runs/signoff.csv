@@ -1,10 +1,10 @@
 name,figure,value
-mtr_slice,bench_activity_end_ns,80720.1
-mtr_slice,bench_activity_start_ns,74891.9
-mtr_slice,bench_cycles,104487
+mtr_slice,bench_activity_end_ns,91890.1
+mtr_slice,bench_activity_start_ns,85341.2
+mtr_slice,bench_cycles,117704
 mtr_slice,bench_lookup_latency_cycles,7
 mtr_slice,bench_lookups_per_cycle,4
-mtr_slice,bench_repair_cycles,701
+mtr_slice,bench_repair_cycles,703
 mtr_slice,cell_area_um2,2934.81
 mtr_slice,core_area_um2,12661.4
 mtr_slice,die_area_um2,12770.8

@@ -623,3 +623,41 @@ SS. ``make flat-timing`` with slice-route-12 after its ECO: ``func`` setup
 +16.4 ps at SS and +165.8 ps at FF, hold +11.8 ps at SS and +3.0 ps at FF
 (+4.3 ps across the boundary); ``shift`` hold +29.6 ps at SS and +4.0 ps at
 FF. The flat-timing row of ``signoff/pending`` is removed.
+
+top-route-23: the register port's new front end on slice-route-16's views
+--------------------------------------------------------------------------
+
+The register port's front end now samples its reset and ``reg_req`` in one
+register stage and reads the core only through the ready flag's
+synchronizer (``rtl/mtr_reg_cdc.sv``), so the two ``cfg_clk`` registers that
+took the core reset at once in the east column are gone. The top was built
+again from synthesis on slice-route-16's views.
+
+A trial while the slice was still routing (top-trial-23a, commit 622e744,
+the slice's views written from its global-route database) placed
+``u_core_reset`` at the west edge, 20 um from ``core_rst_n``, where nothing
+from the east column now held it. Its output gates every ready output, and
+the path to ``reach_ready`` on the south edge under the east column, whose
+480 ps budget leaves 382 ps of the cycle, ran 440 um::
+
+   Startpoint: u_core_reset.stage2$_DFF_PN0_
+   Endpoint: reach_ready (output port clocked by core_clk)
+     522.0  stage2 QN, at (20.8, 128.0) um
+     567.0  core_reset_n, then 72.7 ps of wire to the first buffer
+     841.8  the gate with the ready flag, at (347.0, 114.8) um
+     948.1  data arrival time
+     874.6  data required time
+     -73.5  slack (VIOLATED), after the global route's repair
+
+The placement repair step now starts the synchronizer, its bypass gates and
+its tie cells above ``reach_ready`` at the height of the lookup pins
+(``flow/mtr_top/pre_resize.tcl``), so that the long run goes to the
+``lk_req_ready`` outputs, which have 512 ps. Moved alone, on the trial's
+global placement (top-trial-23b), it made the path worse, -181.1 ps during
+the global route's repair: the buffers that global placement had left on
+``core_reset_n`` stayed by the west pins, and placement repair chained the
+new tree through them, so the gate 21 um from the synchronizer hung behind
+a run to the west and back. The hook now removes those buffers first. On
+the same placement the repaired tree then drives ``reach_ready``'s gate and
+``reset_n_q`` through one buffer beside the synchronizer, and the four lookup
+gates through a chain of five.
