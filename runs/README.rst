@@ -905,11 +905,10 @@ not give.
      - ``slice_route.rst``
    * - slice-route-16
      - ``mtr_slice``
-     - commit e0e48bb (slice-route-15b's flow), 14 threads; ``signoff`` at
-       commit 516171c
-     - GDS and the top's views; full ``signoff``: clocks and electrical
-       open, as slice-route-15b, and ``record`` failed on the bench's
-       figures (renewed with ``--only bench --record``)
+     - commit e0e48bb (slice-route-15b's flow), 14 threads
+     - GDS and the top's views; full ``signoff``: SIGNOFF OPEN (clocks,
+       electrical) at commit fdb7377, after ``record`` had failed on the
+       bench's figures at 516171c (renewed with ``--only bench --record``)
      - +8.0 (routed, extracted)
      - 0
      - +7.7 (routed, extracted)
