@@ -940,6 +940,20 @@ not give.
      - -
      - -
      - ``top_floorplan.rst``
+   * - top-route-23
+     - ``mtr_top``
+     - commit 1881a1e, flow of commit fdb7377, slice-route-16's views, 12
+       threads (placement repair onward; synthesis to global placement on
+       10)
+     - GDS; full ``signoff`` with ``--record``, check targets, clock
+       report, scan shift, flat timing
+     - +9.4 (routed, extracted, after the route step's ECO)
+     - 0
+     - +5.5 (routed, extracted)
+     - 0
+     - 0 after 8 iterations (35 minutes)
+     - 2,564.9
+     - ``top_floorplan.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn

@@ -661,3 +661,76 @@ a run to the west and back. The hook now removes those buffers first. On
 the same placement the repaired tree then drives ``reach_ready``'s gate and
 ``reset_n_q`` through one buffer beside the synchronizer, and the four lookup
 gates through a chain of five.
+
+top-route-23 itself (``make top-final -o slice-views FLOW_THREADS=12`` at
+commit fdb7377, restarted from its global placement once the hook removed
+the old buffers) repaired setup to +7.3 ps after the tree (594 hold buffers;
+``lk_req_ready[0]`` was the worst path before the repair, at -189.7 ps) and
+to +0.7 ps in the global route's repair, with no overflow (5.72% of M2 to
+M7). Its detailed route went::
+
+   iteration   0       1      2      3    4   5  6  7
+   markers     11,969  3,171  2,694  185  42  3  3  0
+
+in 34 min 53 s on 12 threads (24.7 GB at its peak), 273.0 mm of wire. On
+the route step's extraction setup was -26.3 ps at SS on one path end, hold
+-5.4 ps at SS and -5.0 ps at FF on five, and the slowest clock net a delay
+chain net of the slices' clock (``delaynet_87_core_clk``) at 125.1 ps. The
+boundary round put 24 delay cells in front of path ends that a slice or an
+input port leads to (16 in top-route-22), 21 of them on the lookup ingress
+registers and 3 in ``u_select``.
+The round's detailed route of the 24 changed nets and 7 nets over the new
+cells went 417, 43, 14, 9, 0, and the flavour round then made 36 cells
+faster and slowed 14 for hold: setup +9.4 ps at SS and +169.8 ps at FF,
+hold +17.0 ps at SS and +5.5 ps at FF on its extraction, the delay chain
+net still at 125.1 ps. The route step took 52 min 38 s.
+
+``signoff run signoff/mtr_top.toml -j 11 --record`` on top-route-23 at
+commit fdb7377, in 20 minutes::
+
+   SIGNOFF FAIL mtr_top (not signed off): 26 passed; failed: clocks,
+   electrical; open: levels; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-22
+     - top-route-23
+   * - Setup at SS, TT, FF (ps)
+     - +16.5, +126.9, +177.0
+     - +6.9, +118.2, +171.1
+   * - Hold at SS, TT, FF (ps)
+     - +15.8, +11.0, +3.0
+     - +17.0, +10.3, +5.5
+   * - Signal pins over 150 ps
+     - 0 (worst 148.6 ps)
+     - 1 (``wire10850/A``, 162.8 ps at SS)
+   * - Clock pins over 60 ps at TT
+     - 0
+     - 11 (one ``u_select`` leaf, 85.6 ps)
+   * - Drop, VDD and VSS
+     - 1.85%, 1.86%
+     - 1.85%, 1.86%
+   * - Clock-net transition (own check, 70 ps)
+     - 86.0 ps
+     - 125.1 ps at ``sram_clock_u_reach_intake_g_copy[1]_u_sram_u_ram/A``
+   * - SRAM lead at FF (own check, 45 ps)
+     - 86.1 ps
+     - 51.5 ps, SRAM hold +13.6 ps
+   * - Hold buffers, SLVT
+     - 1.97% (484), 0.4%
+     - 2.75% (695), 0.4%
+   * - Flat timing hold at FF, ``func`` and ``shift``
+     - +3.0, +4.0 ps
+     - +5.5, +3.4 ps
+
+``wire10850`` is a placement repair buffer whose input wire from
+``wire10851`` runs about 170 um, from (247.5, 243.5) to (164.0, 155.0) um,
+with no buffer between; the flavour round left it. The clock leaf was not
+looked into. Both are listed in ``signoff/pending`` and wait for the next
+layout of the top. ``make check-targets-top`` passes but for the clock-net
+transition (slice and top drop 2.4% against 3%), ``make clock-report-top``
+passes, ``make scan-shift-top`` passes on every chain, and ``make
+flat-timing`` with slice-route-16 passes in both modes at SS and FF.
