@@ -692,6 +692,12 @@ commit fdb7377, in 20 minutes::
    electrical; open: levels; not applicable: frozen, antenna, rebuilt,
    faults, record
 
+Repeated without ``--record`` once both misses were listed in
+``signoff/pending`` (18 minutes on 14 jobs, the record check now passing)::
+
+   SIGNOFF OPEN mtr_top (not signed off): 27 passed; open: clocks,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
 .. list-table::
    :header-rows: 1
 
