@@ -32,6 +32,17 @@ proc pin_net {inst pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
+# Instance that drives a net, or "" for a port or an undriven net
+proc net_driver {net} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  return $driver
+}
+
 # Distance in microns as database units
 proc to_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

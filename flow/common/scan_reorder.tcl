@@ -7,6 +7,7 @@
 # each other, leaves in the order that the chain first met them. The last flop
 # of a segment stays last, because it was chosen not to be a synchronizer's
 # first stage, and the first flop's input net is kept.
+source $::env(MTR_FLOW)/common/query.tcl
 source $::env(MTR_FLOW)/common/scan.tcl
 set block [ord::get_db_block]
 
@@ -21,12 +22,7 @@ proc scan_feeder {term} {
     if {$net eq "NULL"} {
       return ""
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }

@@ -40,10 +40,9 @@ proc input_drivers {inst} {
     if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
       continue
     }
-    foreach other [[$term getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        lappend drivers [list [$other getInst] [llength [[$term getNet] getITerms]]]
-      }
+    set driver [net_driver [$term getNet]]
+    if {$driver ne ""} {
+      lappend drivers [list $driver [llength [[$term getNet] getITerms]]]
     }
   }
   return $drivers
@@ -77,13 +76,7 @@ set reset_net [$block findNet core_reset_n]
 if {$reset_net eq "NULL"} {
   error "pre_resize: no net core_reset_n"
 }
-set reset_driver ""
-foreach term [$reset_net getITerms] {
-  if {[$term isOutputSignal]} {
-    set reset_driver [$term getInst]
-  }
-}
-set gates [path_from $reset_driver [lindex $registers 1] 3]
+set gates [path_from [net_driver $reset_net] [lindex $registers 1] 3]
 if {[llength $gates] == 0} {
   error "pre_resize: no path from u_core_reset.stage2 to core_reset_n"
 }
