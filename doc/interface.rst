@@ -450,7 +450,8 @@ top's synchronized core reset through one more register.
        raised later during the reset, or in the first cycle after
        ``cfg_rst_n`` rises, is taken at the release. The front end issues it
        once the core's acknowledge is low. A write in flight lands once or
-       not at all.
+       not at all. At power-up, ``reg_req`` must be low at one ``cfg_clk``
+       edge of the first cfg reset.
    * - Both together
      - both of the above
      - Both of the above. No access is outstanding afterwards.
