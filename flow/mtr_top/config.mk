@@ -113,12 +113,31 @@ export POST_DETAIL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/eco.tcl
 # Its boundary round puts a delay cell on free sites in front of each path
 # end that a slice leads to with under 12 ps of hold at FF: flat timing reads
 # those paths up to 10.8 ps worse than the slice's views (top-route-20,
-# runs/top_floorplan.rst). Splitting the clock nets over 65 ps in the same
-# round (ECO_CLOCK_NET_SPLIT=1) took hold at FF to -25.5 ps and left a new
-# net at 86.3 ps (top-eco-trial-1), so it is off.
+# runs/top_floorplan.rst). Splitting every clock net over 65 ps in the same
+# round (ECO_CLOCK_NET_SPLIT=1, which splits those over ECO_CLOCK_NET_SLEW)
+# took hold at FF to -25.5 ps and left a new net at 86.3 ps
+# (top-eco-trial-1), so it is off.
 export ECO_BOUNDARY_HOLD_MARGIN ?= 12
 export ECO_BOUNDARY_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 export ECO_CLOCK_NET_SPLIT ?= 0
+# Its slew step comes first (eco_slew_edits, flow/mtr_top/eco.tcl). The
+# placement repair's wire buffers over the slices are legalized at their
+# edges, up to 59 um from where the repair put them, and the route's repair,
+# on global-route estimates, left such a wire of 173 um at 162.8 ps at SS
+# (wire10850/A on top-route-23). The clock tree leaves a few nets that the
+# placement estimates time as fast to the routed wires of M2 to M4: a
+# u_select leaf at 90.8 ps at SS (85.6 ps at TT against 60 ps), the 120 um
+# net from a delay chain to an SRAM's clock buffer at 125.1 ps. A signal
+# pin over 145 ps, a register clock pin over 64 ps or a clock net with a load
+# over 80 ps gets its driver's fastest flavour and, if still slow, a buffer.
+# The u_select leaves' slew is the wire's, so TT reads it only 5 or 6 ps
+# faster than SS (another leaf: 67.2 ps at SS, 61.3 ps at TT), and 64 ps
+# at SS keeps them under the 60 ps at TT of the requirements.
+export ECO_SLEW_EDITS ?= 1
+export ECO_DATA_SLEW = 145
+export ECO_CLOCK_PIN_SLEW = 64
+export ECO_CLOCK_NET_SLEW = 80
+export ECO_CLOCK_NET_BUFFERS = 1
 
 # The slice's layout is merged into the top's GDS. The fakerams have no
 # layout of their own in the kit, so their cells stay empty.

@@ -106,9 +106,21 @@ proc eco_clock_net_edits {} {
   puts "eco: $index clock buffers added"
 }
 
+# Slow nets on the routed wires, mended ahead of the delay cells
+# (eco_slew_edits in common/eco.tcl, with ECO_SLEW_EDITS=1): a net with a
+# register clock pin over ECO_CLOCK_PIN_SLEW, another pin over ECO_DATA_SLEW
+# or, as a clock net, a load over ECO_CLOCK_NET_SLEW (ps at SS or FF) gets
+# its driver's fastest flavour and, if still slow, a buffer. The split
+# clock nets move their registers' clocks, so the delay cells are chosen
+# after them, on placement estimates of the new nets.
 proc eco_boundary_round {} {
   eco_report "routed wires"
   eco_free_places_begin
+  if {[env_var_equals ECO_SLEW_EDITS 1]} {
+    eco_slew_edits
+    est::set_parasitics_src placement
+    eco_report "slew edits on estimates"
+  }
   if {[env_var_exists_and_non_empty ECO_BOUNDARY_HOLD_MARGIN]} {
     eco_boundary_hold_edits
   }
@@ -130,7 +142,8 @@ if {[info exists ::env(ECO_REPAIR_ROUND)] && $::env(ECO_REPAIR_ROUND)} {
   eco_round repair {eco_report "routed wires"; eco_top_clock_round; eco_top_round}
   eco_extract eco_final
   eco_report "after the round"
-} elseif {[env_var_exists_and_non_empty ECO_BOUNDARY_HOLD_MARGIN] || [env_var_equals ECO_CLOCK_NET_SPLIT 1]} {
+} elseif {[env_var_exists_and_non_empty ECO_BOUNDARY_HOLD_MARGIN] || [env_var_equals ECO_CLOCK_NET_SPLIT 1] ||
+          [env_var_equals ECO_SLEW_EDITS 1]} {
   eco_round boundary eco_boundary_round
   eco_flavour_round
 } else {
