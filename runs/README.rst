@@ -954,6 +954,34 @@ not give.
      - 0 after 8 iterations (35 minutes)
      - 2,564.9
      - ``top_floorplan.rst``
+   * - top-eco-trial-2
+     - ``mtr_top``
+     - top-route-23's router database, the route step's ECO with its slew
+       step as of commit 24fb887 but with ``ECO_CLOCK_PIN_SLEW=80``, 12
+       threads
+     - GDS; ``signoff`` in a worktree, not recorded: ``clocks`` failed on 3
+       pins at 61.3 ps at TT
+     - +9.4 (routed, extracted, after the ECO)
+     - 0
+     - +4.8 (routed, extracted)
+     - -
+     - 0 after 6 iterations of the ECO's route
+     - 2,565.5
+     - ``top_floorplan.rst``
+   * - top-route-24
+     - ``mtr_top``
+     - top-route-23's router database, the route step's ECO with its slew
+       step (register clock pins over 64 ps at SS), commit 24fb887, 12
+       threads
+     - GDS; full ``signoff`` with ``--record`` (SIGNOFF OPEN, ``levels``),
+       check targets, clock report, scan shift, flat timing
+     - +5.7 (routed, extracted, after the ECO); +9.5 in ``signoff``
+     - 0
+     - +1.7 (routed, extracted); +5.1 in ``signoff``
+     - -
+     - 0 after 7 iterations of the ECO's route (19 minutes)
+     - 2,565.8
+     - ``top_floorplan.rst``
 
 ``sizing.rst`` records the cell counts that set ``FOLD_WIDTH``.
 ``slice_floorplan.rst`` and ``top_floorplan.rst`` record the redrawn

@@ -23,16 +23,16 @@ mtr_top,bench_cycles,117704
 mtr_top,bench_lookup_latency_cycles,7
 mtr_top,bench_lookups_per_cycle,4
 mtr_top,bench_repair_cycles,703
-mtr_top,cell_area_um2,2564.86
+mtr_top,cell_area_um2,2565.79
 mtr_top,core_area_um2,107760
 mtr_top,die_area_um2,108091
 mtr_top,excepted_endpoints,604
 mtr_top,exceptions,12
-mtr_top,hold_slack_ns,0.00549
+mtr_top,hold_slack_ns,0.005128
 mtr_top,max_delays_ns,10.889
 mtr_top,period_ns,0.889
-mtr_top,power_mw,292.828
-mtr_top,setup_slack_ns,0.006918
+mtr_top,power_mw,292.834
+mtr_top,setup_slack_ns,0.009496
 mtr_top,synth_cells,11862
 mtr_top,timed_endpoints,15264
-mtr_top,wire_length_um,273091
+mtr_top,wire_length_um,273128

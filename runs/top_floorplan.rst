@@ -740,3 +740,137 @@ layout of the top. ``make check-targets-top`` passes but for the clock-net
 transition (slice and top drop 2.4% against 3%), ``make clock-report-top``
 passes, ``make scan-shift-top`` passes on every chain, and ``make
 flat-timing`` with slice-route-16 passes in both modes at SS and FF.
+
+top-route-24: the route step's slew step on top-route-23's router database
+--------------------------------------------------------------------------
+
+top-route-23 missed three checks that top-route-22 had met. Read on its
+final database and extraction:
+
+- ``wire10850/A``, 162.8 ps at SS. Placement repair put ``wire10851``,
+  ``wire10850`` and ``wire10849`` on the straight run from the east column to
+  the spine, over the north-east slice; detailed placement then moved them
+  to the nearest free rows, 35, 59 and 30 um away (``3_4_place_resized`` to
+  ``3_5_place_dp``). That left 173 um of wire from ``wire10851`` in the east
+  column to ``wire10850`` at the spine's north edge: 66 um on M6, 87 on M7
+  and 18 on M2. The global route's repair, on the route's estimates, kept it
+  under its 105 ps target.
+- The clock pins: two ``u_select`` leaves, each a gate's 15 registers driven
+  through one ``BUFx12f`` beside the gate. ``g_entry[28]``'s registers
+  spread over 31 x 21 um (85.6 ps at TT, 90.8 ps at SS; the far ones take
+  their clock 28 ps after the buffer's output, on 106 um of M2 to M6 wire
+  with 77 vias), and ``g_entry[47]``'s over 46 x 17 um (61.3 ps at TT,
+  67.2 ps at SS). Three of sign-off's 11 pins were ``g_entry[47]``'s.
+- The clock-net transition: ``delaynet_87_core_clk``, a net of the tree
+  builder's delay chain at (257.5, 136.5) um, on which the tree stage had
+  hung the intake's second SRAM clock buffer, 119 um east beside its SRAM:
+  125.1 ps at SS. Next came ``leaf_balance_29_clk`` (89.3 ps), a ``BUFx4``
+  of a leaf balancing chain that drives five ``u_select`` gates up to 28 um
+  away.
+
+The route step's ECO now mends slow nets on the routed wires before it
+chooses the boundary delay cells (``eco_slew_edits``, ``ECO_SLEW_EDITS=1``
+in ``flow/mtr_top/config.mk``). Each net with a signal pin over 145 ps, a
+register clock pin over a set figure, or a clock load over 80 ps, at SS or FF
+on the round's extraction, gets its driver's fastest flavour. A net that is
+still slow gets a buffer on free sites (``BUFx12f`` on a clock net, ``BUFx6f``
+on a data net), halfway between the driver and its far loads.
+
+top-eco-trial-2 (``make top-eco ECO_INPUT=5_2_route_drt.odb`` on
+top-route-23's router database, 12 threads, with ``ECO_CLOCK_PIN_SLEW=80``
+in place of commit 24fb887's 64):
+4 drivers made SLVT, which took ``leaf_balance_29_clk`` under 80 ps, and 3
+buffers: one for 7 of ``g_entry[28]``'s registers, one on ``net10841`` (40 um
+off the midpoint, the nearest free sites), and one halfway along
+``delaynet_87_core_clk`` to the SRAM clock buffer. Hold on the estimates
+then rose from -5.0 to -3.3 ps at FF, and the boundary round put the same 24
+delay cells in as top-route-23's. Detailed route: 388, 138, 131, 2, 2, 0
+markers. After the flavour round: setup +9.4 ps at SS, hold +4.8 ps at FF,
+the slowest clock net ``leaf_balance_29_clk`` at 80.9 ps. ``signoff run
+signoff/mtr_top.toml`` (not recorded, in a worktree without the slice's run)
+passed ``electrical`` (worst ``place8854/A`` at 135.5 ps) but still failed
+``clocks`` on ``g_entry[47]``'s three pins at 61.3 ps at TT. That leaf's slew,
+like ``g_entry[28]``'s, is the wire's, so TT reads it only 5 to 6 ps faster
+than SS; a register clock pin now marks its net from 64 ps at SS.
+
+top-route-24: the same ECO with that figure, on the same router database
+(``make top-eco ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_route_eco.odb
+FLOW_THREADS=12`` at commit 24fb887, then the flow's fill, final report and
+GDS steps, ORFS ``do-`` targets on the ECO's database). 5 drivers made
+SLVT and 4 buffers, the fourth for 8 of ``g_entry[47]``'s registers (64.5 ps
+at SS after its driver's swap). Detailed route of the 28 changed nets and 18
+nets over the new cells: 506, 132, 123, 2, 1, 1, 0 markers in 19 minutes
+(the ECO, 22 minutes). The flavour round made 36 cells faster and slowed 14:
+setup +5.7 ps at SS and +173.0 ps at FF, hold +17.0 ps at SS and +1.7 ps at
+FF on its extraction, the slowest clock net ``leaf_balance_29_clk`` at
+80.7 ps.
+
+``signoff run signoff/mtr_top.toml -j 12 --record`` on top-route-24 at
+commit 24fb887 with the two rows of top-route-23's misses taken out of
+``signoff/pending``, in 25 minutes::
+
+   SIGNOFF OPEN mtr_top (not signed off): 28 passed; open: levels; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+The checks that failed on top-route-23, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-22
+     - top-route-23
+     - top-route-24
+   * - ``signoff``, verdict
+     - OPEN: ``levels``
+     - OPEN: ``clocks``, ``electrical``, ``levels`` (FAIL on both before
+       they were listed)
+     - OPEN: ``levels``
+   * - Signal pins over 150 ps (``electrical``)
+     - 0, worst 148.6 ps
+     - 1, ``wire10850/A`` at 162.8 ps at SS
+     - 0, worst ``place8854/A`` at 135.5 ps at SS
+   * - Register clock pins over 60 ps at TT (``clocks``)
+     - 0
+     - 11 of 3,133, worst 85.6 ps
+     - 0, worst 55.7 ps (``u_select.g_entry[12]``)
+   * - Clock-net transition (``make check-targets-top``, 70 ps)
+     - 86.0 ps at SS
+     - 125.1 ps at SS at the intake's SRAM clock buffer
+     - 80.7 ps at SS at ``u_select.g_entry[47]``'s gate (74.9 ps at FF)
+   * - Setup at SS, TT, FF (ps)
+     - +16.5, +126.9, +177.0
+     - +6.9, +118.2, +171.1
+     - +9.5, +118.8, +171.1
+   * - Hold at SS, TT, FF (ps)
+     - +15.8, +11.0, +3.0
+     - +17.0, +10.3, +5.5
+     - +17.0, +10.1, +5.1
+   * - Drop, VDD and VSS
+     - 1.85%, 1.86%
+     - 1.85%, 1.86%
+     - 1.85%, 1.86%
+   * - SRAM lead at FF (``make clock-report-top``, 45 ps)
+     - 86.1 ps
+     - 51.5 ps, SRAM hold +13.6 ps
+     - 67.4 ps, SRAM hold +30.7 ps
+   * - Hold buffers, SLVT (``make check-targets-top``)
+     - 1.97% (484), 0.4%
+     - 2.75% (695), 0.4%
+     - 2.75% (695), 0.6%
+   * - Flat timing hold at FF, ``func`` and ``shift``
+     - +3.0, +4.0 ps
+     - +5.5, +3.4 ps
+     - +5.1, +1.3 ps
+
+``make check-targets-top`` passes every target but the clock-net transition
+(slice and top drop 2.4% against 3%); the slowest clock net is now
+``leaf_balance_29_clk``, whose driver took its fastest flavour in the slew
+step and whose far loads stayed under the step's 80 ps until the round's
+route. ``make clock-report-top``: core_clk skew 75.4 ps at FF and 111.6 ps
+at SS, cfg_clk skew 7.5 ps at SS. ``make scan-shift-top`` passes on every
+chain, and ``make flat-timing`` with slice-route-16 meets setup and hold in
+both modes at SS and FF (``func`` setup +8.0 ps at SS, hold +5.1 ps at FF;
+``shift`` hold +1.3 ps at FF, at ``g_ingress[2].u_ingress.head_group[8]``'s
+data input, an input port's path, which flat timing reads against the mean
+clock of every register; see top-route-21).
