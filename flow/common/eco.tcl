@@ -895,8 +895,8 @@ proc clock_split_slow {target buffer prefix first} {
 # The slow nets on the extracted wires
 # A register clock pin over ECO_CLOCK_PIN_SLEW, any other pin over
 # ECO_DATA_SLEW, or a clock net whose slowest load is over
-# ECO_CLOCK_NET_SLEW (ps, at SS; with clock_nets 1) marks its net; each is
-# returned with 1 for a clock net.
+# ECO_CLOCK_NET_SLEW (ps, at the slowest corner loaded; with clock_nets 1)
+# marks its net; each is returned with 1 for a clock net.
 proc eco_slow_nets {clock_nets} {
   set nets [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -921,16 +921,6 @@ proc eco_slow_nets {clock_nets} {
   return $nets
 }
 
-# The slow nets, mended with as few wires changed as can be
-# First each slow net's driver takes the fastest threshold flavour, which
-# moves no pin. Of the nets still slow, leaving out those marked only by
-# ECO_CLOCK_NET_SLEW unless ECO_CLOCK_NET_BUFFERS is 1, a clock buffer whose loads all lie
-# on one side, far from it, moves next to them; any other net is split by a
-# new buffer (eco_split_clock_net): a clock gate's net beside the gate, any
-# other net halfway to its far loads, BUFx12f on a clock net and BUFx6f on a
-# data net. Moved and new cells stand on free sites (eco_place_free), so
-# that no other cell moves and only the nets with wires over them are
-# routed again.
 # Give a driver its fastest flavour; returns 1 if its master changed
 proc eco_fastest_flavour {driver} {
   set master [[$driver getMaster] getName]
@@ -945,6 +935,16 @@ proc eco_fastest_flavour {driver} {
   return 1
 }
 
+# The slow nets, mended with as few wires changed as can be
+# First each slow net's driver takes the fastest threshold flavour, which
+# moves no pin. Of the nets still slow, leaving out those marked only by
+# ECO_CLOCK_NET_SLEW unless ECO_CLOCK_NET_BUFFERS is 1, a clock buffer whose loads all lie
+# on one side, far from it, moves next to them; any other net is split by a
+# new buffer (eco_split_clock_net): a clock gate's net beside the gate, any
+# other net halfway to its far loads, BUFx12f on a clock net and BUFx6f on a
+# data net. Moved and new cells stand on free sites (eco_place_free), so
+# that no other cell moves and only the nets with wires over them are
+# routed again.
 proc eco_slew_edits {} {
   set nets [eco_slow_nets 1]
   set swaps [dict create]

@@ -120,7 +120,7 @@ export POST_DETAIL_ROUTE_TCL = $(MTR_FLOW)/mtr_top/eco.tcl
 export ECO_BOUNDARY_HOLD_MARGIN ?= 12
 export ECO_BOUNDARY_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 export ECO_CLOCK_NET_SPLIT ?= 0
-# Its slew step comes first (eco_slew_edits, flow/mtr_top/eco.tcl). The
+# Its slew step comes first (eco_slew_edits in flow/common/eco.tcl). The
 # placement repair's wire buffers over the slices are legalized at their
 # edges, up to 59 um from where the repair put them, and the route's repair,
 # on global-route estimates, left such a wire of 173 um at 162.8 ps at SS
